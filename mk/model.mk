@@ -1,0 +1,18 @@
+# Reference model tests and the generated testbench cases
+
+PYTHON ?= python3
+TAPS ?= 16
+MODEL_BUILD := build/model
+MODEL_PYCACHE := PYTHONPYCACHEPREFIX=$(abspath $(MODEL_BUILD))/pycache
+
+.PHONY: model-test cases
+
+model-test:
+	mkdir -p $(MODEL_BUILD)
+	$(MODEL_PYCACHE) $(PYTHON) -m pytest -q -o cache_dir=$(MODEL_BUILD)/pytest_cache \
+		--junitxml=$(MODEL_BUILD)/pytest.xml model/test_model.py
+
+# The cases are committed, so CI runs this and then git diff --exit-code tests/cases
+cases:
+	mkdir -p $(MODEL_BUILD)
+	$(MODEL_PYCACHE) $(PYTHON) model/make_cases.py --taps $(TAPS) --out tests/cases
