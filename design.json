@@ -62,8 +62,21 @@
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
+    "seconds": 5,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=smoke",
+      "+test=lms",
+      "+test=clip_solve",
+      "+test=solve_fullscale",
+      "+test=drops_and_pending",
+      "+test=resets",
+      "+test=frames",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=short_reset",
+      "+test=lms_toggle"
     ]
   },
   "spec": "doc/interface.rst",
