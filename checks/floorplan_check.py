@@ -52,6 +52,11 @@ def is_buffer(master):
     return re.match(r"(BUF|HB)", master) is not None
 
 
+def is_repeater(master):
+    """Buffers and the inverter pairs that repair puts on long nets."""
+    return re.match(r"(BUF|HB|INV)", master) is not None
+
+
 # LEF
 
 def read_lef(paths):
@@ -269,12 +274,15 @@ def read_def(path):
 
 
 def read_wires(words, index, scale, store, net):
-    """Collects (net, layer, points) of routed and shaped wires; via-only steps are kept too."""
+    """Collects (net, layer, points, via) of routed wires. A single point is a via, and so is
+    the DRCFILL patch that the grid generator puts on the layers of a via stack."""
     layer = None
+    shape = None
     while index < len(words):
         word = words[index]
         if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and index + 1 < len(words):
             layer = words[index + 1]
+            shape = None
             index += 2
             if index < len(words) and re.match(r"^\d+$", words[index]):
                 index += 1
@@ -282,9 +290,13 @@ def read_wires(words, index, scale, store, net):
         if word == "(" and layer is not None:
             points, index = points_after(words, index)
             scaled = [(x * scale, y * scale) for x, y in points]
-            store.append((net, layer, scaled, len(scaled) < 2))
+            store.append((net, layer, scaled, len(scaled) < 2 or shape == "DRCFILL"))
             continue
-        if word == "+" and index + 1 < len(words) and words[index + 1] in ("USE", "SHAPE", "SOURCE", "WEIGHT"):
+        if word == "+" and index + 2 < len(words) and words[index + 1] == "SHAPE":
+            shape = words[index + 2]
+            index += 3
+            continue
+        if word == "+" and index + 1 < len(words) and words[index + 1] in ("USE", "SOURCE", "WEIGHT"):
             index += 2
             continue
         index += 1
@@ -425,29 +437,31 @@ class Netlist:
             return "pclk"
         return None
 
-    def through_buffers_back(self, net, limit=8):
-        """The driver of a net, seen through buffers."""
+    def back(self, net, limit=64):
+        """The driver of a net seen through buffers and inverters, and the inversions on the way."""
+        inversions = 0
         for _ in range(limit):
             driver = self.driver.get(net)
-            if driver is None or driver[0] == "PIN" or not is_buffer(self.master(driver[0])):
-                return driver
+            if driver is None or driver[0] == "PIN" or not is_repeater(self.master(driver[0])):
+                return driver, inversions
+            inversions += self.master(driver[0]).startswith("INV")
             net = self.net_of.get((driver[0], "A"))
-        return None
+        return None, inversions
 
-    def through_buffers_forward(self, net, limit=8):
-        """Loads of a net, seen through buffers."""
+    def forward(self, net, limit=64):
+        """Loads of a net seen through buffers and inverters, each with its inversions."""
         found = []
-        frontier = [net]
+        frontier = [(net, 0)]
         for _ in range(limit):
             following = []
-            for current in frontier:
+            for current, inversions in frontier:
                 for component, pin in self.loads.get(current, []):
-                    if component != "PIN" and is_buffer(self.master(component)):
+                    if component != "PIN" and is_repeater(self.master(component)):
                         output = self.net_of.get((component, "Y"))
                         if output:
-                            following.append(output)
+                            following.append((output, inversions + self.master(component).startswith("INV")))
                     else:
-                        found.append((component, pin))
+                        found.append(((component, pin), inversions))
             frontier = following
             if not frontier:
                 break
@@ -645,7 +659,7 @@ def macro_region(netlist, name):
     clock_pins = [pin for pin in master["pins"] if pin.lower() in ("clk", "clock", "ck")]
     for pin in clock_pins:
         net = netlist.net_of.get((name, pin))
-        driver = netlist.through_buffers_back(net) if net else None
+        driver = netlist.back(net)[0] if net else None
         if driver and driver[0] != "PIN":
             for gate in GATES:
                 if gate in path_parts(driver[0]):
@@ -763,7 +777,7 @@ def port_registers(netlist, port, design):
         for depth in range(3):
             following = []
             for net in frontier:
-                for component, pin_name in netlist.through_buffers_forward(net):
+                for (component, pin_name), _ in netlist.forward(net):
                     if component == "PIN":
                         continue
                     if is_flop(netlist.master(component)):
@@ -780,7 +794,7 @@ def port_registers(netlist, port, design):
         for depth in range(3):
             following = []
             for net in frontier:
-                driver = netlist.through_buffers_back(net)
+                driver = netlist.back(net)[0]
                 if driver is None or driver[0] == "PIN":
                     continue
                 if is_flop(netlist.master(driver[0])):
@@ -838,7 +852,7 @@ def read_chains(path):
 
 def is_first_stage(netlist, flop, domain):
     net = netlist.net_of.get((flop, "D"))
-    driver = netlist.through_buffers_back(net) if net else None
+    driver = netlist.back(net)[0] if net else None
     if driver is None or driver[0] == "PIN":
         return False
     other = netlist.domain(driver[0]) if is_flop(netlist.master(driver[0])) else None
@@ -870,8 +884,8 @@ def check_chains(report, design, netlist, chains):
             if parity != (position + 1) % 2:
                 problems.append("%s has parity %d at position %d" % (name, parity, position))
             se = netlist.net_of.get((name, "SE"))
-            driver = netlist.through_buffers_back(se) if se else None
-            if driver != ("PIN", "scan_en"):
+            driver, inversions = netlist.back(se) if se else (None, 0)
+            if driver != ("PIN", "scan_en") or inversions % 2:
                 problems.append("%s has SE off scan_en" % name)
         if problems:
             report.result("chains", False, "chain %d: %s" % (chain, "; ".join(problems[:6])))
@@ -880,20 +894,20 @@ def check_chains(report, design, netlist, chains):
         links = []
         source = design.pins.get("scan_in[%d]" % chain, {}).get("net")
         for position, name in enumerate(names):
-            loads = netlist.through_buffers_forward(source) if source else []
-            if (name, "SI") not in loads:
+            loads = netlist.forward(source) if source else []
+            if ((name, "SI"), 0) not in [(load, inversions % 2) for load, inversions in loads]:
                 links.append("SI of %s (position %d) is not on %s" % (name, position,
                              "scan_in[%d]" % chain if position == 0 else "the QN of " + names[position - 1]))
             source = netlist.net_of.get((name, "QN"))
-        tail = netlist.through_buffers_forward(source) if source else []
+        tail = [load for load, inversions in netlist.forward(source) if inversions % 2 == 0] if source else []
         out_net = design.pins.get("scan_out[%d]" % chain, {}).get("net")
-        gate = netlist.through_buffers_back(out_net) if out_net else None
+        gate, inversions = netlist.back(out_net) if out_net else (None, 0)
         gated = False
-        if gate and gate[0] != "PIN" and netlist.master(gate[0]).startswith("AND2"):
+        if gate and gate[0] != "PIN" and netlist.master(gate[0]).startswith("AND2") and inversions % 2 == 0:
             pins = {pin: netlist.net_of.get((gate[0], pin)) for pin in ("A", "B")}
             for mode_pin, tail_pin in (("A", "B"), ("B", "A")):
-                mode = netlist.through_buffers_back(pins[mode_pin]) if pins[mode_pin] else None
-                if mode == ("PIN", "scan_mode") and (gate[0], tail_pin) in tail:
+                mode = netlist.back(pins[mode_pin]) if pins[mode_pin] else (None, 0)
+                if mode == (("PIN", "scan_mode"), 0) and (gate[0], tail_pin) in tail:
                     gated = True
         if not gated:
             links.append("the QN of %s does not reach scan_out[%d] through an AND with scan_mode" % (names[-1], chain))
