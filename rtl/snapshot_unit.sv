@@ -213,8 +213,9 @@ module snapshot_unit (
         end
     end
 
+    // Loaded on every beat, so the wide enable does not wait for the fill decision.
     always_ff @(posedge clk) begin
-        if (take) begin
+        if (snap_valid) begin
             write_row <= fill_row;
             write_tx <= {snap_flag, snap_tx};
             write_rx <= {snap_flag, snap_rx};
