@@ -32,7 +32,8 @@ module apb_registers #(
 
     // status copies
     input  logic        cfg_pending,
-    input  logic        status_busy,
+    input  logic        status_filling,
+    input  logic        status_solving,
     input  logic        status_pending,
     input  logic        status_set,
     input  logic [7:0]  solve_count,
@@ -127,7 +128,8 @@ module apb_registers #(
             GUARD: read_value = {21'd0, image_guard};
             STEP: read_value = {27'd0, image_step};
             SWEEPS: read_value = {28'd0, image_sweeps};
-            STATUS: read_value = {28'd0, cfg_pending, status_set, status_pending, status_busy};
+            STATUS: read_value = {27'd0, cfg_pending, status_set, status_pending, status_solving,
+                                  status_filling};
             COUNTS: read_value = {drop_count, discard_count, abort_count, solve_count};
             SOLVE_CYCLES: read_value = {12'd0, solve_cycles};
             ID: read_value = 32'(TAPS);

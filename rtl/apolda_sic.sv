@@ -156,7 +156,8 @@ module apolda_sic #(
     logic        image_written;
     logic        solve_written;
     logic        cfg_pending;
-    logic        copy_busy;
+    logic        copy_filling;
+    logic        copy_solving;
     logic        copy_pending;
     logic        copy_set;
     logic [7:0]  copy_solve_count;
@@ -164,7 +165,8 @@ module apolda_sic #(
     logic [7:0]  copy_discard_count;
     logic [7:0]  copy_drop_count;
     logic [19:0] copy_solve_cycles;
-    logic        status_busy;
+    logic        status_filling;
+    logic        status_solving;
     logic        status_pending;
     logic        status_set;
     logic [7:0]  solve_count;
@@ -196,7 +198,8 @@ module apolda_sic #(
         .image_written  (image_written),
         .solve_written  (solve_written),
         .cfg_pending    (cfg_pending),
-        .status_busy    (copy_busy),
+        .status_filling (copy_filling),
+        .status_solving (copy_solving),
         .status_pending (copy_pending),
         .status_set     (copy_set),
         .solve_count    (copy_solve_count),
@@ -219,7 +222,8 @@ module apolda_sic #(
         .image_written      (image_written),
         .solve_written      (solve_written),
         .cfg_pending        (cfg_pending),
-        .copy_busy          (copy_busy),
+        .copy_filling       (copy_filling),
+        .copy_solving       (copy_solving),
         .copy_pending       (copy_pending),
         .copy_set           (copy_set),
         .copy_solve_count   (copy_solve_count),
@@ -236,7 +240,8 @@ module apolda_sic #(
         .cfg_step           (cfg_step),
         .cfg_sweeps         (cfg_sweeps),
         .cmd_solve          (cmd_solve),
-        .status_busy        (status_busy),
+        .status_filling     (status_filling),
+        .status_solving     (status_solving),
         .status_pending     (status_pending),
         .status_set         (status_set),
         .solve_count        (solve_count),
@@ -361,7 +366,8 @@ module apolda_sic #(
         .set_a_need      (set_a_need),
         .set_b_need      (set_b_need),
         .solver_need     (solver_need),
-        .status_busy     (status_busy),
+        .status_filling  (status_filling),
+        .status_solving  (status_solving),
         .status_pending  (status_pending),
         .status_set      (status_set),
         .solve_count     (solve_count),

@@ -17,7 +17,8 @@ module config_sync (
     input  logic        image_written,
     input  logic        solve_written,
     output logic        cfg_pending,
-    output logic        copy_busy,
+    output logic        copy_filling,
+    output logic        copy_solving,
     output logic        copy_pending,
     output logic        copy_set,
     output logic [7:0]  copy_solve_count,
@@ -36,7 +37,8 @@ module config_sync (
     output logic [4:0]  cfg_step,
     output logic [3:0]  cfg_sweeps,
     output logic        cmd_solve,
-    input  logic        status_busy,
+    input  logic        status_filling,
+    input  logic        status_solving,
     input  logic        status_pending,
     input  logic        status_set,
     input  logic [7:0]  solve_count,
@@ -189,7 +191,7 @@ module config_sync (
     end
 
     // status, core to pclk, sent again as soon as the last copy is acknowledged
-    localparam int STATUS_WIDTH = 55;
+    localparam int STATUS_WIDTH = 56;
 
     logic                    status_req;
     logic                    status_ack;
@@ -217,7 +219,7 @@ module config_sync (
     always_ff @(posedge clk) begin
         if (status_launch) begin
             status_word <= {solve_cycles, drop_count, discard_count, abort_count, solve_count,
-                            status_set, status_pending, status_busy};
+                            status_set, status_pending, status_solving, status_filling};
         end
     end
 
@@ -243,7 +245,8 @@ module config_sync (
 
     always_ff @(posedge pclk) begin
         if (pclk_link_rst) begin
-            copy_busy <= 1'b0;
+            copy_filling <= 1'b0;
+            copy_solving <= 1'b0;
             copy_pending <= 1'b0;
             copy_set <= 1'b0;
             copy_solve_count <= 8'd0;
@@ -252,14 +255,15 @@ module config_sync (
             copy_drop_count <= 8'd0;
             copy_solve_cycles <= 20'd0;
         end else if (status_take) begin
-            copy_busy <= status_word[0];
-            copy_pending <= status_word[1];
-            copy_set <= status_word[2];
-            copy_solve_count <= status_word[10:3];
-            copy_abort_count <= status_word[18:11];
-            copy_discard_count <= status_word[26:19];
-            copy_drop_count <= status_word[34:27];
-            copy_solve_cycles <= status_word[54:35];
+            copy_filling <= status_word[0];
+            copy_solving <= status_word[1];
+            copy_pending <= status_word[2];
+            copy_set <= status_word[3];
+            copy_solve_count <= status_word[11:4];
+            copy_abort_count <= status_word[19:12];
+            copy_discard_count <= status_word[27:20];
+            copy_drop_count <= status_word[35:28];
+            copy_solve_cycles <= status_word[55:36];
         end
     end
 

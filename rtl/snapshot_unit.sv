@@ -1,7 +1,8 @@
 // Snapshot sets A and B and the reacquisition sequencer that fills them. A request (burst end with
 // REACQ_EN, or SOLVE) starts a fill of 512 beats at the next beat whose flag is clear; the closed
 // set is either discarded for more than 64 flagged rows and refilled, or handed to the solver.
-// Requests during a fill or solve merge into one pending flag that is served after the solve.
+// Requests during a fill or solve merge into one pending flag that is served after the solve, and
+// requests while a refill waits for its first beat are served by that refill.
 // We write each beat two edges after it arrives, from ungated staging registers, so the set's gate
 // can open in time; solver reads come back through per-macro registers on the set's gated clock.
 module snapshot_unit (
@@ -42,7 +43,8 @@ module snapshot_unit (
     output logic        solver_need,
 
     // status
-    output logic        status_busy,
+    output logic        status_filling,
+    output logic        status_solving,
     output logic        status_pending,
     output logic        status_set,
     output logic [7:0]  solve_count,
@@ -65,6 +67,7 @@ module snapshot_unit (
     } state_t;
 
     state_t      state;
+    logic        armed;
     logic        pending;
     logic        next_set;
     logic        fill_set;
@@ -82,7 +85,7 @@ module snapshot_unit (
     // requests and fill start
     assign request = (snap_valid && burst_end && cfg_reacq_en) || cmd_solve;
     assign start = snap_valid && !snap_flag
-                   && (state == REFILL_WAIT || (state == IDLE && (pending || request)));
+                   && (state == REFILL_WAIT || (state == IDLE && (armed || pending || request)));
     assign take = start || (state == FILL && snap_valid);
     assign close = state == FILL && snap_valid && fill_row == 9'd511;
     assign too_many_flags = flagged_rows > 7'd64 || (flagged_rows == 7'd64 && snap_flag);
@@ -113,12 +116,24 @@ module snapshot_unit (
         end
     end
 
+    // An idle request waits in armed for a beat with a clear flag. A refill leaves pending alone,
+    // so a request from the discarded fill is still served after the refill's solve.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            armed <= 1'b0;
+        end else if (start) begin
+            armed <= 1'b0;
+        end else if (request && state == IDLE) begin
+            armed <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             pending <= 1'b0;
-        end else if (start) begin
+        end else if (start && state == IDLE) begin
             pending <= 1'b0;
-        end else if (request) begin
+        end else if (request && (state == FILL || state == SOLVING)) begin
             pending <= 1'b1;
         end
     end
@@ -192,7 +207,8 @@ module snapshot_unit (
         end
     end
 
-    assign status_busy = state != IDLE;
+    assign status_filling = state == FILL;
+    assign status_solving = state == SOLVING;
     assign status_pending = pending;
     assign status_set = fill_set;
 
