@@ -285,8 +285,12 @@ module cancel_filter #(
         logic signed [ACC_WIDTH-1:0] carry_im;
 
         always_ff @(posedge clk) begin
-            operand_tap[g] <= taps[4 * g + int'(sequence_phase)];
-            operand_x[g] <= history[4 * g + int'(sequence_phase)];
+            for (int p = 0; p < 4; p++) begin
+                if (sequence_phase == 2'(p)) begin
+                    operand_tap[g] <= taps[4 * g + p];
+                    operand_x[g] <= history[4 * g + p];
+                end
+            end
         end
 
         assign carry_re = product_phase == 2'd0 ? '0 : acc_re[g];
