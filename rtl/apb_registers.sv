@@ -1,5 +1,5 @@
-// APB4 register file on pclk. The settings image lives here; config_sync carries it to the core.
-// We answer every access with no wait state: the setup cycle is decoded and the write made at its
+// APB4 register file on pclk, holding the settings image that config_sync carries to the core.
+// Every access completes without wait states. We decode the setup cycle and make any write at its
 // closing edge, and pready, pslverr and prdata are registered for the access cycle that follows.
 module apb_registers #(
     parameter int TAPS = 16

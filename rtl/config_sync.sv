@@ -1,8 +1,8 @@
 // Settings and status crossings between pclk and the core clock. Each direction is a request and
-// acknowledge toggle pair through two-stage synchronizers, with the word held still while the
-// request is open. Both resets are seen by both domains through their own reset synchronizers,
-// and while either domain is in reset every toggle is held at 0; the settings image is sent again
-// as soon as the pclk side comes out of reset, so each reset alone always ends in the same state.
+// acknowledge toggle pair through two-stage synchronizers, and the word is held still while the
+// request is open. Each reset is seen by both domains through its own reset synchronizer, and every
+// toggle is held at 0 while either domain is in reset. The settings image is sent again as soon as
+// the pclk side comes out of reset, so a reset of one domain alone always ends in the same state.
 module config_sync (
     // pclk side
     input  logic        pclk,

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserted at once by rst_n, released on the second clock edge after it rises
+// Reset synchronizer, asserted at once by rst_n and released on the second clock edge after it rises
 module reset_sync (
     input  logic clk,
     input  logic rst_n,

@@ -1,10 +1,9 @@
-// Snapshot sets A and B and the reacquisition sequencer that fills them. A request (burst end with
-// REACQ_EN, or SOLVE) starts a fill of 512 beats at the next beat whose flag is clear; the closed
-// set is either discarded for more than 64 flagged rows and refilled, or handed to the solver.
-// Requests during a fill or solve merge into one pending flag that is served after the solve, and
-// requests while a refill waits for its first beat are served by that refill.
-// We write each beat two edges after it arrives, from ungated staging registers, so the set's gate
-// can open in time; solver reads come back through per-macro registers on the set's gated clock.
+// Two snapshot sets and the reacquisition sequencer that fills them. A burst end or SOLVE starts a
+// fill of 512 beats at the next beat with a clear flag, and the closed set is either discarded for
+// more than 64 flagged rows and refilled, or handed to the solver. Requests that come during a fill
+// or solve are kept as one pending request for after the solve. Each beat is written two edges
+// after it arrives so that the set's clock gate can open, and solver reads return through
+// per-macro registers on the set's gated clock.
 module snapshot_unit (
     input  logic        clk,
     input  logic        rst,
