@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 DESIGN := apolda_sic
 TOP    := apolda_sic
-TAPS   ?= 16
+TAPS   ?= 20
 
 include tools/tools.mk
 

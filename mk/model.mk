@@ -1,7 +1,7 @@
 # Reference model tests and the generated testbench cases
 
 PYTHON ?= python3
-TAPS ?= 16
+TAPS ?= 20
 MODEL_BUILD := build/model
 MODEL_PYCACHE := PYTHONPYCACHEPREFIX=$(abspath $(MODEL_BUILD))/pycache
 

@@ -1,6 +1,6 @@
 // Apolda-SIC echo canceller with clip recovery
 module apolda_sic #(
-    parameter int TAPS = 16
+    parameter int TAPS = 20
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
