@@ -1,5 +1,5 @@
 // Behavioural model of the ASAP7 integrated clock gate (latch_posedge_precontrol)
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
