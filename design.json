@@ -37,8 +37,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": null
+      "period_ns": 10,
+      "target_ns": 10
     }
   ],
   "reset": {

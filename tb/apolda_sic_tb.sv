@@ -151,6 +151,16 @@ module apolda_sic_tb;
           #(PCLK_PERIOD_NS / 2.0);
         end
       end
+      // scan_clk runs at its own period, unselected while scan_mode is 0
+      begin
+        #(3.3);
+        forever begin
+          scan_clk = 1'b1;
+          #(5.0);
+          scan_clk = 1'b0;
+          #(5.0);
+        end
+      end
     join_none
   endtask
 
