@@ -1,0 +1,212 @@
+Apolda-SIC design plan
+======================
+
+Apolda-SIC removes the transmitter's echo from one receive chain of the 4x4 backhaul
+modem, so the modem carries four of them. Transmit reference and receive beats arrive
+together, one pair every four cycles of the 1.0625 GHz core clock (265.6 MS/s). The
+block subtracts a ``TAPS``-tap complex estimate of the echo, sends 16-bit cancelled
+samples with a clip flag downstream, tracks the echo with an LMS loop, and after a
+clip burst recomputes the taps by least squares from a fresh snapshot of both
+streams. Its behaviour at the ports and registers is given in the interface
+specification, and the review of this plan in the design review table.
+
+The block is one flat hardened level, top module ``apolda_sic``, in ASAP7, signed off
+at 941 ps at the SS corner (0.63 V, 100 C) with 5% OCV. The modes are ``func`` and
+``shift``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - work per beat
+   * - input registers
+     - ``stream_input``
+     - core, ungated
+     - port registers, frame rule, dropped beats
+   * - clip detector
+     - ``clip_detector``
+     - core, ungated
+     - guard compare on both parts, four-beat hangover
+   * - cancellation filter
+     - ``cancel_filter``
+     - core, ungated
+     - transmit history, ``TAPS/4`` complex 12 x 18 multipliers each taking four taps
+       a frame, adder tree, round, subtract, saturate, output registers, tap
+       registers and the LMS apply
+   * - LMS
+     - ``lms_update``
+     - ``u_gate_lms``
+     - error times conjugate history for the four taps of one group, step shift
+   * - snapshot
+     - ``snapshot_unit``
+     - core, with sets A and B on ``u_gate_set_a`` and ``u_gate_set_b``
+     - request, fill, close and discard control, eight 256x32 macros
+   * - solver
+     - ``reacq_solver``
+     - ``u_gate_solver``
+     - normal equations, reciprocals, Gauss-Seidel sweeps, reseed, the 256x64 matrix
+       macro
+   * - register file and crossings
+     - ``apb_registers``, ``config_sync``
+     - pclk and core
+     - APB4 registers, settings image and status copies through toggle handshakes
+   * - clock sequencer
+     - ``clock_sequencer``
+     - core, ungated
+     - one enable flop for each regional gate
+
+Data path
+---------
+
+Tap ``k`` weights the transmit beat that arrived ``k+1`` beats before the receive
+beat, so every product that the estimate of beat ``n`` needs is known when beat
+``n-1`` arrives. The filter therefore forms the estimate of beat ``n+1`` during the
+frame of beat ``n``. Each of the ``TAPS/4`` multipliers takes one tap a cycle, so four
+cycles cover all taps, which is why beats must be at least four cycles apart.
+
+The receive sample is scaled to 16 bits (``16·r``) and the rounded estimate is
+subtracted with saturation. That cancelled sample is also the LMS error. The LMS
+takes the four taps of group ``n mod (TAPS/4)`` for beat ``n`` and holds the four
+deltas until beat ``n+3`` is accepted. Applying them then makes the estimate of beat
+``n+4`` the first to see them, for every tap count and every spacing of the beats. The
+loop from estimate to tap write takes about nine cycles, and the earliest next use is
+twelve cycles later at the full beat rate.
+
+Word widths follow from the sample and tap formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - range
+     - width
+   * - product ``w·x`` (one part)
+     - ``2^17 · 2^11 = 2^28``
+     - 29 bits signed
+   * - estimate sum at 20 taps
+     - ``20 · 2^29 < 2^34``
+     - 35 bits signed
+   * - LMS product ``o·conj(x)``
+     - ``2 · 2^15 · 2^11 = 2^27``
+     - 28 bits signed
+   * - normal-equation diagonal, 496 rows at full scale
+     - ``496 · 2 · 2048^2 = 4.16e9``
+     - 36-bit accumulators, stored ``>>> 2`` in 32 bits (1.04e9 fits)
+
+Reacquisition
+-------------
+
+When a clip burst ends, or software writes ``SOLVE``, the snapshot unit fills the next
+set with 512 beats. Flagged beats are recorded and their rows skipped by the solver.
+A set with more than 64 flagged rows is discarded and filled again. From the start of a
+fill to the end of its solve every further request waits as a single pending request,
+so no closed set waits for the solver.
+
+The solver forms the upper triangle of ``R`` and the vector ``p``,
+``TAPS(TAPS+3)/2`` entries (152 at 16 taps), on two complex multiply-accumulators. One
+stream pass reads the set in order through a window register of the last ``TAPS``
+transmit samples, and each MAC accumulates one entry over the pass, so every macro
+gives at most one read a cycle. The results go to the matrix macro, 32 bits a part.
+The solver then scales the matrix to 18 bits by a common shift, takes the
+reciprocals of the diagonal with a sequential divider, and runs ``SWEEPS``
+Gauss-Seidel sweeps on one MAC, which reads one matrix entry a cycle from the
+single-port macro. The result is written into the taps one a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (planned cycles)
+     - 12 taps
+     - 16 taps
+     - 20 taps
+   * - forming, two MACs, passes overlapped
+     - 22,500
+     - 37,700
+     - 56,600
+   * - scaling, reciprocals and pipeline
+     - 500
+     - 500
+     - 500
+   * - 12 sweeps of ``TAPS^2 + 2 TAPS`` cycles
+     - 2,000
+     - 3,500
+     - 5,300
+   * - reseed
+     - 12
+     - 16
+     - 20
+   * - total, set closed to last tap written
+     - 25,000
+     - 41,700
+     - 62,400
+   * - limit, 45,000 scaled by ``(TAPS/16)^2``
+     - 25,300
+     - 45,000
+     - 70,300
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - sinks
+   * - ``core_clk``
+     - 941 ps
+     - modem PLL, pin at the bottom centre
+     - everything but the register file
+   * - ``pclk``
+     - 10 ns
+     - asynchronous, pin on the left edge
+     - register file and its half of each crossing
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - both roots when ``scan_mode`` is 1
+
+Both roots go through a ``clock_mux`` wrapper. In ``func`` the case analysis holds
+``scan_mode`` and ``scan_en`` at 0. In ``shift`` both are 1, ``scan_clk`` clocks
+both domains and every clock gate is forced on through its test enable.
+
+Each reset is released through a two-stage reset synchronizer in each clock domain,
+so a pulse of any length is seen on both sides. Logic takes the synchronized reset
+synchronously, because ASAP7 scan flops have no asynchronous reset, and the
+synchronizer flops are not scanned.
+
+Regional clock gates
+--------------------
+
+Four gates hang on the core clock trunk. Each gate's enable is a flop in
+``clock_sequencer`` placed beside the gate, followed by one OR with the synchronized
+core reset, so every gated region is clocked through reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - region
+     - on while
+   * - ``u_gate_lms``
+     - ``lms_update``
+     - ``LMS_EN`` is 1 and until its pipeline is empty
+   * - ``u_gate_set_a``
+     - set A's four macros and their registers
+     - set A fills or is read by the solver
+   * - ``u_gate_set_b``
+     - set B's four macros and their registers
+     - set B fills or is read by the solver
+   * - ``u_gate_solver``
+     - ``reacq_solver`` and the matrix macro
+     - from the set's close until the last tap is written
+
+Every write from a gated region into ungated registers (tap updates, reseed, status)
+is qualified by the enable flop of that region, and a region clears its valid flags
+when it reopens.
