@@ -265,6 +265,12 @@ proc report_stage {stage placed} {
     set out [open $::report_dir/$stage.txt w]
     puts $out [join $lines \n]
     close $out
+
+    # worst paths, for the run records
+    set paths $::report_dir/${stage}_paths.txt
+    tee -file $paths -quiet { report_checks -path_delay max -group_path_count 10 -format end -digits 1 }
+    tee -append -file $paths -quiet { report_checks -path_delay max -fields {slew cap fanout} -digits 1 }
+    tee -append -file $paths -quiet { report_worst_slack -min -digits 1 }
     puts [join $lines \n]
     if {$cells && 4 * $slvt >= $cells} {
         error "SLVT cells are [expr {100 * $slvt / $cells}] % of all cells, at or over the 25 % limit"
