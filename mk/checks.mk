@@ -1,0 +1,77 @@
+# Project checks of the targets that sign-off does not measure. Each one has a -fails target
+# that feeds it a bad input and passes only when the check catches it.
+
+include tools/netlist_sim.mk
+
+CHECKS_DIR    ?= build/checks
+CHECK_FLOW    ?= build/flow
+CHECK_THREADS ?= 4
+CHECK_CPUS    ?= 0-3
+
+# cell and memory models for the netlist runs
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS     := $(CHECKS_DIR)/cells/asap7_cells.v
+SRAM_MODELS     := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
+
+$(CELL_MODELS): checks/cell_models.py
+	python3 checks/cell_models.py $(KIT_CELL_MODELS) --out $@
+
+.PHONY: checks checks-fails scan-shift scan-shift-fails reset-state reset-state-fails
+
+checks: scan-shift reset-state
+checks-fails: scan-shift-fails reset-state-fails
+
+# scan shift through every chain, on the routed netlist once the layout has one
+SCAN_DIR     := $(CHECKS_DIR)/scan
+SCAN_RUN     ?= shift
+SCAN_CHAINS  ?= $(CHECK_FLOW)/scan_chains.txt
+SCAN_LAYOUT  ?= $(wildcard $(CHECK_FLOW)/final.def)
+SCAN_NETLIST ?= $(if $(SCAN_LAYOUT),$(SCAN_DIR)/final.v,$(CHECK_FLOW)/scan_stitched.v)
+SCAN_LOG      = $(SCAN_DIR)/$(SCAN_RUN)/shift.log
+
+$(SCAN_DIR)/final.v: $(SCAN_LAYOUT)
+	mkdir -p $(@D)
+	LAYOUT_DEF=$< NETLIST_OUT=$@ openroad -no_init -no_splash -exit checks/layout_netlist.tcl > $(SCAN_DIR)/final.log 2>&1 \
+		|| { tail -20 $(SCAN_DIR)/final.log; exit 1; }
+
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)/$(SCAN_RUN)
+	python3 checks/scan_chains.py $(SCAN_CHAINS) --out $(SCAN_DIR)/$(SCAN_RUN)/chains.svh
+	$(call netlist_sim,checks/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS),$(SCAN_DIR)/$(SCAN_RUN),scan_shift_tb,$(SCAN_LOG)) \
+		|| { grep -v warning $(SCAN_LOG) | tail -20; exit 1; }
+	grep '^chain\|^SCAN' $(SCAN_LOG)
+	grep -q '^SCAN SHIFT PASS' $(SCAN_LOG)
+
+# One flop of chain 3 drops out, so the chain is one shorter and its parity flips.
+scan-shift-fails: $(CELL_MODELS) $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)/broken
+	python3 checks/break_netlist.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --skip-scan-flop 3 500 \
+		--out $(SCAN_DIR)/broken/netlist.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_RUN=broken SCAN_NETLIST=$(SCAN_DIR)/broken/netlist.v
+	grep -q '^chain 3: .*, [1-9][0-9]* mismatches' $(SCAN_DIR)/broken/shift.log
+	! grep '^chain [0-24-7]: .*, [1-9][0-9]* mismatches' $(SCAN_DIR)/broken/shift.log
+	@echo "the scan shift check failed on the broken chain, as it should"
+
+# four-state run of the synthesized netlist through both resets
+RESET_DIR     := $(CHECKS_DIR)/reset
+RESET_RUN     ?= synth
+RESET_NETLIST ?= $(CHECK_FLOW)/1_synth.v
+RESET_LOG      = $(RESET_DIR)/$(RESET_RUN)/reset.log
+
+reset-state: $(CELL_MODELS)
+	mkdir -p $(RESET_DIR)/$(RESET_RUN)
+	python3 checks/reset_flops.py $(RESET_NETLIST) --out $(RESET_DIR)/$(RESET_RUN)/flops.svh
+	$(call netlist_sim,checks/reset_state_tb.sv $(RESET_NETLIST) $(CELL_MODELS) $(SRAM_MODELS),$(RESET_DIR)/$(RESET_RUN),reset_state_tb,$(RESET_LOG)) \
+		|| { grep -v warning $(RESET_LOG) | tail -20; exit 1; }
+	grep -v 'warning' $(RESET_LOG) | grep -A8 '^control outputs'
+	grep -q '^RESET STATE PASS' $(RESET_LOG)
+
+# The LMS gate loses the core reset from its enable, so its region sees no edge in reset.
+reset-state-fails: $(CELL_MODELS)
+	mkdir -p $(RESET_DIR)/no_enable_reset
+	python3 checks/break_netlist.py $(RESET_NETLIST) --drop-enable-reset u_gate_lms \
+		--out $(RESET_DIR)/no_enable_reset/netlist.v
+	! $(MAKE) --no-print-directory reset-state RESET_RUN=no_enable_reset RESET_NETLIST=$(RESET_DIR)/no_enable_reset/netlist.v
+	grep -q '^u_gate_lms .* 0 of [1-9]' $(RESET_DIR)/no_enable_reset/reset.log
+	grep -q '^unknown after reset: .*(u_gate_lms)' $(RESET_DIR)/no_enable_reset/reset.log
+	@echo "the reset state check failed without the reset in the LMS gate enable, as it should"
