@@ -16,10 +16,13 @@ SRAM_MODELS     := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
 $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $(KIT_CELL_MODELS) --out $@
 
-.PHONY: checks checks-fails scan-shift scan-shift-fails reset-state reset-state-fails
+.PHONY: checks checks-fails scan-shift scan-shift-fails reset-state reset-state-fails vt-share vt-share-fails
 
-checks: scan-shift reset-state
-checks-fails: scan-shift-fails reset-state-fails
+checks: scan-shift reset-state vt-share
+checks-fails: scan-shift-fails reset-state-fails vt-share-fails
+
+# the latest layout that the flow has written
+CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_FLOW)/final.def $(CHECK_FLOW)/5_detail_place.def))
 
 # scan shift through every chain, on the routed netlist once the layout has one
 SCAN_DIR     := $(CHECKS_DIR)/scan
@@ -75,3 +78,18 @@ reset-state-fails: $(CELL_MODELS)
 	grep -q '^u_gate_lms .* 0 of [1-9]' $(RESET_DIR)/no_enable_reset/reset.log
 	grep -q '^unknown after reset: .*(u_gate_lms)' $(RESET_DIR)/no_enable_reset/reset.log
 	@echo "the reset state check failed without the reset in the LMS gate enable, as it should"
+
+# SLVT share of the standard cells
+VT_SHARE_DEF ?= $(CHECK_LAYOUT)
+VT_MACROS    := fakeram7_256x32 fakeram_256x64
+
+vt-share:
+	@test -n "$(VT_SHARE_DEF)" || { echo "vt-share: no layout DEF under $(CHECK_FLOW)"; exit 1; }
+	python3 checks/vt_share.py $(VT_SHARE_DEF) $(addprefix --macro ,$(VT_MACROS))
+
+# three of ten cells are SLVT
+vt-share-fails:
+	out=$$(python3 checks/vt_share.py tests/cases/vt_share_slvt_heavy.def $(addprefix --macro ,$(VT_MACROS))); \
+		status=$$?; echo "$$out"; \
+		test $$status -eq 1 && echo "$$out" | grep -q 'vt_share: FAIL SLVT is 30.0% of 10 cells'
+	@echo "the SLVT share check failed on the SLVT-heavy layout, as it should"
