@@ -33,3 +33,42 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+
+# APB inputs that the register map has no use for
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "pstrb[2]", "pstrb[3]"]
+reason = "word addresses only, pprot is ignored, and no register has bits above 10 or a byte lane above 1"
+
+# crossings between pclk and core_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_config_sync.u_core_reset_pclk.rst_n_sync", "u_config_sync.u_core_reset_pclk.stage1", "u_core_reset_sync.rst_n_sync", "u_core_reset_sync.stage1"]
+reason = "the core reset is released through a reset synchronizer in each domain, so a pulse of any length is seen by both"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.rst_n_sync", "u_apb_reset_sync.stage1", "u_config_sync.u_apb_reset_core.rst_n_sync", "u_config_sync.u_apb_reset_core.stage1"]
+reason = "the APB reset is released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.rst_n_sync", "u_config_sync.u_core_reset_pclk.rst_n_sync"]
+reason = "each side's synchronized reset crosses as a level and holds the other side of the handshake in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.settings_req", "u_config_sync.settings_ack", "u_config_sync.status_req", "u_config_sync.status_ack"]
+reason = "request and acknowledge toggles of the settings and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.settings_word"]
+reason = "the settings image is held while its request toggle is in flight and taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_word"]
+reason = "the status copy is held while its request toggle is in flight and taken when the synchronized toggle changes"
