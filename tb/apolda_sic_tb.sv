@@ -975,12 +975,19 @@ module apolda_sic_tb;
       stream_until_stop();
       begin
         wait_cycles(81);
-        #(0.13);
-        core_rst_n = 1'b0;
-        guard_belief = -1;
-        taps_zero_belief = 1'b1;
-        repeat (3) @(posedge pclk);
-        apb_write(ADDR_GUARD, 999, 1'b1);
+
+        // The reset falls in the setup cycle of this write, so the write must already fail.
+        // The register file sees core_rst_n through a synchronizer that asserts at once.
+        fork
+          apb_write(ADDR_GUARD, 999, 1'b1);
+          begin
+            @(posedge pclk);
+            #(APB_DRIVE_NS + 4.0);
+            core_rst_n = 1'b0;
+            guard_belief = -1;
+            taps_zero_belief = 1'b1;
+          end
+        join
         apb_write(ADDR_CTRL, CTRL_SOLVE | CTRL_REACQ_EN, 1'b1);
         apb_write(ADDR_STEP, 3, 1'b1);
         apb_write(ADDR_SWEEPS, 2, 1'b1);
@@ -1063,12 +1070,17 @@ module apolda_sic_tb;
     end
   endtask
 
-  // presetn alone in mid-traffic, register map, first access after the reset
+  // presetn alone in mid-traffic and at a set's close, register map, first access after the reset
   task automatic run_apb_reset();
     int settled_serial;
     int last;
+    int first;
+    longint solve_limit;
+    logic [31:0] status;
+    logic [31:0] reference_cycles;
+    logic [31:0] solve_cycles;
 
-    start_watchdog(200000);
+    start_watchdog(400000);
     start_up();
     make_period_table();
 
@@ -1207,6 +1219,63 @@ module apolda_sic_tb;
       settle();
       apb_check(ADDR_STATUS, 32'h0, $sformatf(" after presetn round %0d and a core reset", round));
     end
+
+    // Two solves at SWEEPS 1, the second of set B closing while presetn is low. The core keeps
+    // SWEEPS 1 through presetn, and the solver runs a fixed schedule, so both solves must take
+    // the same number of cycles.
+    solve_limit = (longint'(SOLVE_LIMIT_16) * taps * taps + 255) / 256;
+    apb_write(ADDR_SWEEPS, 1);
+    apb_write(ADDR_CTRL, CTRL_SOLVE);
+    settle();
+    guard_belief = image[1];
+    stream(520);
+    idle_cycles(256);
+    settle(2 * solve_limit);
+    apb_check(ADDR_COUNTS, 32'h1, " after the solve of set A");
+    apb_read(ADDR_SOLVE_CYCLES, reference_cycles);
+
+    apb_write(ADDR_CTRL, CTRL_SOLVE);
+    settle();
+    first = accept_serial + 1;
+    stream_stop = 1'b0;
+    fork
+      stream_until_stop();
+      begin
+        wait_serial(first + 480);
+        apb_check(ADDR_STATUS, (32'h1 << STATUS_FILLING) | (32'h1 << STATUS_SET), " while set B fills");
+        wait_serial(first + 500);
+        @(negedge pclk);
+        presetn = 1'b0;
+        reset_image();
+        guard_belief = -1;
+        wait_serial(first + 540);
+        @(negedge pclk);
+        presetn = 1'b1;
+
+        // The status copies arrive a few cycles after presetn, and each read must show either
+        // the reset copy or the whole of the core's state. The first read starts one cycle
+        // later than the earliest access, in the cycle before the first copy is taken.
+        repeat (2) @(posedge pclk);
+        for (int i = 0; i < 4; i++) begin
+          apb_read(ADDR_STATUS, status);
+          if (status[3:0] != 4'h0 && status[3:0] != 4'((1 << STATUS_SOLVING) | (1 << STATUS_SET)))
+            fail($sformatf("STATUS read %0d after presetn is %02h, neither the reset copy nor set B solving",
+                           i, status));
+        end
+        stream_stop = 1'b1;
+      end
+    join
+    drain();
+    idle_cycles(256);
+    settle(2 * solve_limit);
+    check_image(" after presetn in the fill");
+    apb_check(ADDR_STATUS, 32'h1 << STATUS_SET, " after the solve of set B");
+    apb_check(ADDR_COUNTS, 32'h2, " after the solve of set B");
+    apb_read(ADDR_SOLVE_CYCLES, solve_cycles);
+    if (solve_cycles != reference_cycles)
+      fail($sformatf("SOLVE_CYCLES %0d after the solve closed in presetn, %0d for the first at SWEEPS 1",
+                     solve_cycles, reference_cycles));
+    $display("two solves at SWEEPS 1: %0d and %0d cycles", reference_cycles, solve_cycles);
   endtask
 
   // a core reset shorter than a pclk period, between two pclk edges
