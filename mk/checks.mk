@@ -16,10 +16,11 @@ SRAM_MODELS     := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv
 $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $(KIT_CELL_MODELS) --out $@
 
-.PHONY: checks checks-fails scan-shift scan-shift-fails reset-state reset-state-fails vt-share vt-share-fails
+.PHONY: checks checks-fails scan-shift scan-shift-fails reset-state reset-state-fails vt-share vt-share-fails \
+	clock-targets clock-targets-fails
 
-checks: scan-shift reset-state vt-share
-checks-fails: scan-shift-fails reset-state-fails vt-share-fails
+checks: scan-shift reset-state clock-targets vt-share
+checks-fails: scan-shift-fails reset-state-fails clock-targets-fails vt-share-fails
 
 # the latest layout that the flow has written
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_FLOW)/final.def $(CHECK_FLOW)/5_detail_place.def))
@@ -93,3 +94,27 @@ vt-share-fails:
 		status=$$?; echo "$$out"; \
 		test $$status -eq 1 && echo "$$out" | grep -q 'vt_share: FAIL SLVT is 30.0% of 10 cells'
 	@echo "the SLVT share check failed on the SLVT-heavy layout, as it should"
+
+# clock targets of a layout with a built tree, at SS and FF
+CLOCK_DIR     := $(CHECKS_DIR)/clock
+CLOCK_RUN     ?= layout
+CLOCK_DEF     ?= $(firstword $(wildcard $(CHECK_FLOW)/final.def $(CHECK_FLOW)/6_cts.def))
+CLOCK_SPEF    ?=
+CLOCK_PLAN    ?= $(CHECK_FLOW)/trunk_plan.csv
+CLOCK_FF_LIBS ?= $(subst _SS_,_FF_,$(SS_LIBS))
+CLOCK_LOG      = $(CLOCK_DIR)/$(CLOCK_RUN)/clock.log
+
+clock-targets:
+	@test -n "$(CLOCK_DEF)" || { echo "clock-targets: no layout with a clock tree under $(CHECK_FLOW)"; exit 1; }
+	mkdir -p $(CLOCK_DIR)/$(CLOCK_RUN)
+	LAYOUT_DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) TRUNK_PLAN=$(CLOCK_PLAN) FF_LIBS="$(CLOCK_FF_LIBS)" \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_DIR=$(CLOCK_DIR)/$(CLOCK_RUN) \
+		taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/clock_targets.tcl \
+		> $(CLOCK_LOG) 2>&1 || { sed -n '/^clock targets of/,$$p' $(CLOCK_LOG); grep '^Error' $(CLOCK_LOG); exit 1; }
+	sed -n '/^clock targets of/,$$p' $(CLOCK_LOG)
+
+# The plan puts u_gate_set_b at 900 ps, which no tree under the 350 ps insertion limit can meet.
+clock-targets-fails:
+	! $(MAKE) --no-print-directory clock-targets CLOCK_RUN=late_plan CLOCK_PLAN=tests/cases/clock_plan_late_gate.csv
+	grep -q '^miss: u_gate_set_b.u_icg: latency .* off the planned 900.0' $(CLOCK_DIR)/late_plan/clock.log
+	@echo "the clock target check failed on the late gate in the plan, as it should"
