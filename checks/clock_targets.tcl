@@ -11,13 +11,15 @@ proc miss {text} {
     lappend ::misses $text
 }
 
-# Rising-edge clock arrival at a pin, early and late, in ps.
+# Nominal rising-edge clock arrival at a pin, in ps. The 5% derates are symmetric, so the nominal
+# arrival lies midway between early and late. Insertion, skew and the trunk plan are all stated
+# in nominal delays.
 proc rise_arrival {pin scene} {
     tee -variable text -quiet [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising core_clk arrival at [get_full_name $pin] in $scene"
     }
-    return [list $early $late]
+    return [expr {($early + $late) / 2.0}]
 }
 
 # Worst slack of the paths that end at a pin, in ps.
@@ -70,6 +72,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef -corner ff $spef
     set parasitics "extracted with [file tail $::env(RCX_RULES)]"
 } elseif {$routed == 0} {
+    # Clock nets are routed on M6 and M7 only, so an unrouted tree is priced at those layers
+    # rather than at the platform's average clock wire.
+    set_wire_rc -clock -layers {M6 M7}
     estimate_parasitics -placement
     set parasitics "estimated from placement, the layout has no routing"
 } else {
@@ -92,16 +97,15 @@ if {[llength $sinks] < 1000 || $macro_sinks != 9} {
 }
 
 # insertion and skew
-# Insertion is the late arrival. Skew compares late arrivals, so the derate scales both ends alike.
 set lines {}
 lappend lines [format "%-6s %6s %10s %10s %8s" corner sinks earliest latest skew]
 foreach scene {ss ff} {
     set earliest 1e9
     set latest -1e9
     foreach pin $sinks {
-        set late [lindex [rise_arrival $pin $scene] 1]
-        if {$late < $earliest} { set earliest $late; set earliest_pin [get_full_name $pin] }
-        if {$late > $latest} { set latest $late; set latest_pin [get_full_name $pin] }
+        set arrival [rise_arrival $pin $scene]
+        if {$arrival < $earliest} { set earliest $arrival; set earliest_pin [get_full_name $pin] }
+        if {$arrival > $latest} { set latest $arrival; set latest_pin [get_full_name $pin] }
     }
     set skew [expr {$latest - $earliest}]
     lappend lines [format "%-6s %6d %10.1f %10.1f %8.1f" $scene [llength $sinks] $earliest $latest $skew]
@@ -134,8 +138,7 @@ while {[gets $plan_file line] >= 0} {
 close $plan_file
 
 # gates
-# The plan gives nominal SS delays, so the routed latency is taken midway between early and late,
-# where the symmetric derates cancel. Enable slack is against the gate's propagated clock.
+# Latency is at SS, as planned. Enable slack is against the gate's propagated clock, derates included.
 lappend lines ""
 lappend lines [format "%-20s %8s %8s %7s %9s %9s %9s %9s" gate planned latency offset "setup ss" "hold ss" "setup ff" "hold ff"]
 foreach gate $gates {
@@ -153,8 +156,7 @@ foreach gate $gates {
         error "$name has no row in the trunk plan $::env(TRUNK_PLAN)"
     }
     set plan [dict get $planned $name]
-    lassign [rise_arrival [get_pins $name/CLK] ss] early late
-    set routed_latency [expr {($early + $late) / 2.0}]
+    set routed_latency [rise_arrival [get_pins $name/CLK] ss]
     set offset [expr {$routed_latency - $plan}]
     set slacks {}
     foreach {delay scene} {max ss min ss max ff min ff} {
@@ -171,7 +173,7 @@ foreach gate $gates {
 }
 
 puts ""
-puts "clock targets of $::env(LAYOUT_DEF), times in ps"
+puts "clock targets of $::env(LAYOUT_DEF), nominal arrivals and slacks in ps"
 puts "parasitics $parasitics"
 puts ""
 puts [join $lines \n]

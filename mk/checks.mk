@@ -23,7 +23,7 @@ checks: scan-shift reset-state clock-targets vt-share
 checks-fails: scan-shift-fails reset-state-fails clock-targets-fails vt-share-fails
 
 # the latest layout that the flow has written
-CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_FLOW)/final.def $(CHECK_FLOW)/5_detail_place.def))
+CHECK_LAYOUT ?= $(or $(wildcard $(CHECK_FLOW)/final.def),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[2-9]_*.def))))
 
 # scan shift through every chain, on the routed netlist once the layout has one
 SCAN_DIR     := $(CHECKS_DIR)/scan
@@ -98,7 +98,7 @@ vt-share-fails:
 # clock targets of a layout with a built tree, at SS and FF
 CLOCK_DIR     := $(CHECKS_DIR)/clock
 CLOCK_RUN     ?= layout
-CLOCK_DEF     ?= $(firstword $(wildcard $(CHECK_FLOW)/final.def $(CHECK_FLOW)/6_cts.def))
+CLOCK_DEF     ?= $(or $(wildcard $(CHECK_FLOW)/final.def),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[6-9]_*.def))))
 CLOCK_SPEF    ?=
 CLOCK_PLAN    ?= $(CHECK_FLOW)/trunk_plan.csv
 CLOCK_FF_LIBS ?= $(subst _SS_,_FF_,$(SS_LIBS))
