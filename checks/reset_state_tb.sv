@@ -97,6 +97,11 @@ module reset_state_tb;
         end
     end
 
+    function automatic string pad(string text, int width);
+        while (text.len() < width) text = {text, " "};
+        return text;
+    endfunction
+
     // flops
     int flops [REGIONS][2];
     int unknown [REGIONS][2];
@@ -128,12 +133,12 @@ module reset_state_tb;
         failures = unknown_outputs;
 
         // Flops without a reset hold data until their first load, so only reset flops count.
-        $display("%-14s %7s %9s %11s %9s %12s", "region", "flops", "unknown", "with reset", "unknown",
+        $display("%s %7s %9s %11s %9s %12s", pad("region", 14), "flops", "unknown", "with reset", "unknown",
                  "reset edges");
         for (int region = 0; region < REGIONS; region++) begin
             int edges;
             edges = (region == 0) ? core_edges : gate_edges[region - 1];
-            $display("%-14s %7d %9d %11d %9d %6d of %0d", REGION_NAME[region],
+            $display("%s %7d %9d %11d %9d %6d of %0d", pad(REGION_NAME[region], 14),
                      flops[region][0] + flops[region][1], unknown[region][0] + unknown[region][1],
                      flops[region][1], unknown[region][1], edges, core_edges);
             failures += unknown[region][1];
