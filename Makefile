@@ -122,6 +122,57 @@ $(FLOW)/5_detail_place.sha256: $(FLOW)/4_global_place.odb FORCE
 $(FLOW)/5_detail_place.odb: $(FLOW)/5_detail_place.sha256
 	$(call layout_stage,5_detail_place,$(PLACE_THREADS),$(PLACE_CPUS),detail_place)
 
+# fast views, for hold repair from the clock tree on
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+export FF_LIBS
+
+.PHONY: cts global_route detail_route route final
+cts: $(FLOW)/6_cts.odb
+global_route: $(FLOW)/7_global_route.odb
+detail_route: $(FLOW)/8_detail_route.odb
+route: detail_route
+final: $(FLOW)/final.gds
+
+# clock tree, after the trunk plan written at floorplan
+CTS_INPUTS = $(FLOW)/5_detail_place.odb $(FLOW)/trunk_plan.csv $(SDC_FUNC) flow/common.tcl flow/corners.tcl \
+             flow/clock_report.tcl flow/cts.tcl flow/picture.tcl tools/tools.mk
+$(FLOW)/6_cts.sha256: $(FLOW)/5_detail_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(FF_LIBS))
+
+$(FLOW)/6_cts.odb: $(FLOW)/6_cts.sha256
+	$(call layout_stage,6_cts,$(PLACE_THREADS),$(PLACE_CPUS),cts)
+
+# global routing
+GLOBAL_ROUTE_INPUTS = $(FLOW)/6_cts.odb $(SDC_FUNC) flow/common.tcl flow/corners.tcl flow/clock_report.tcl \
+                      flow/global_route.tcl flow/picture.tcl tools/tools.mk
+$(FLOW)/7_global_route.sha256: $(FLOW)/6_cts.odb FORCE
+	$(call stamp,$(GLOBAL_ROUTE_INPUTS),$(PNR_VERSION) $(FF_LIBS))
+
+$(FLOW)/7_global_route.odb: $(FLOW)/7_global_route.sha256
+	$(call layout_stage,7_global_route,$(PLACE_THREADS),$(PLACE_CPUS),global_route)
+
+# fill and detailed routing
+DETAIL_ROUTE_INPUTS = $(FLOW)/7_global_route.odb $(SDC_FUNC) flow/common.tcl flow/corners.tcl flow/clock_report.tcl \
+                      flow/detail_route.tcl flow/picture.tcl tools/tools.mk
+$(FLOW)/8_detail_route.sha256: $(FLOW)/7_global_route.odb FORCE
+	$(call stamp,$(DETAIL_ROUTE_INPUTS),$(PNR_VERSION) $(FF_LIBS))
+
+$(FLOW)/8_detail_route.odb: $(FLOW)/8_detail_route.sha256
+	$(call layout_stage,8_detail_route,$(PLACE_THREADS),$(PLACE_CPUS),detail_route)
+
+# final views: DEF, database and netlist from the router, then the GDS merged by KLayout
+FINAL_INPUTS = $(FLOW)/8_detail_route.odb $(SDC_FUNC) flow/common.tcl flow/final.tcl flow/merge_gds.py \
+               flow/picture.tcl tools/tools.mk
+$(FLOW)/final.sha256: $(FLOW)/8_detail_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),$(PNR_VERSION))
+
+$(FLOW)/final.odb: $(FLOW)/final.sha256
+	$(call layout_stage,final,$(THREADS),$(CPUS),final)
+
+$(FLOW)/final.gds: $(FLOW)/final.odb
+	$(PYTHON_EXE) flow/merge_gds.py $(FLOW)/final.def $@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    > $(LOGS)/final_gds.log 2>&1
+
 clean_flow:
 	rm -rf $(FLOW)
 
