@@ -294,7 +294,7 @@ foreach entry $macro_pins {
         -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$macro_box yMin] / double($dbu) - 3.0}]]]
     insert_buffer -load_pins [list [get_full_name $driver]/A] -buffer_cell BUFx2_ASAP7_75t_L \
         -buffer_name clk_macro_feed -net_name clk_macro_feed \
-        -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]]
+        -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
     lappend macro_roots [[[$block findInst [get_full_name $driver]] findITerm A] getNet]
 }
 estimate_parasitics -placement
