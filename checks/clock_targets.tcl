@@ -52,7 +52,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics
 # A SPEF given wins. Without one, a routed layout is extracted, and a layout whose clock tree is
-# built but not yet routed is estimated from placement and reported as such.
+# built but not yet routed is estimated from placement and reported as such. A net whose pins
+# abut needs no wire, so up to 1% of nets may have none in a routed layout.
 set routed 0
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
@@ -63,14 +64,14 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef -corner ss $::env(SPEF)
     read_spef -corner ff $::env(SPEF)
     set parasitics "read from $::env(SPEF)"
-} elseif {$routed > 0 && $unrouted == 0} {
+} elseif {$routed > 0 && $unrouted <= 0.01 * ($routed + $unrouted)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(CHECK_DIR)/extracted.spef
     write_spef $spef
     read_spef -corner ss $spef
     read_spef -corner ff $spef
-    set parasitics "extracted with [file tail $::env(RCX_RULES)]"
+    set parasitics "extracted with [file tail $::env(RCX_RULES)], $unrouted of [expr {$routed + $unrouted}] nets without wires"
 } elseif {$routed == 0} {
     # Clock nets are routed on M6 and M7 only, so an unrouted tree is priced at those layers
     # rather than at the platform's average clock wire.
@@ -78,7 +79,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement, the layout has no routing"
 } else {
-    error "$routed nets are routed and $unrouted are not, so the layout is neither placed nor routed"
+    error "$routed nets are routed and $unrouted are not, so the layout is only partly routed"
 }
 
 # core_clk sinks
