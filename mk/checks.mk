@@ -25,20 +25,24 @@ checks-fails: scan-shift-fails reset-state-fails clock-targets-fails vt-share-fa
 # the latest layout that the flow has written
 CHECK_LAYOUT ?= $(or $(wildcard $(CHECK_FLOW)/final.def),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[2-9]_*.def))))
 
-# scan shift through every chain, on the routed netlist once the layout has one
+# scan shift through every chain, on the netlist of the latest layout with stitched chains
 SCAN_DIR     := $(CHECKS_DIR)/scan
 SCAN_RUN     ?= shift
 SCAN_CHAINS  ?= $(CHECK_FLOW)/scan_chains.txt
-SCAN_LAYOUT  ?= $(wildcard $(CHECK_FLOW)/final.def)
-SCAN_NETLIST ?= $(if $(SCAN_LAYOUT),$(SCAN_DIR)/final.v,$(CHECK_FLOW)/scan_stitched.v)
+SCAN_LAYOUT  ?= $(or $(wildcard $(CHECK_FLOW)/final.def),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[4-9]_*.def))))
+SCAN_LAYOUT_NETLIST = $(SCAN_DIR)/$(basename $(notdir $(SCAN_LAYOUT))).v
+SCAN_NETLIST ?= $(if $(SCAN_LAYOUT),$(SCAN_LAYOUT_NETLIST),$(CHECK_FLOW)/scan_stitched.v)
 SCAN_LOG      = $(SCAN_DIR)/$(SCAN_RUN)/shift.log
 
-$(SCAN_DIR)/final.v: $(SCAN_LAYOUT)
+ifneq ($(SCAN_LAYOUT),)
+$(SCAN_LAYOUT_NETLIST): $(SCAN_LAYOUT)
 	mkdir -p $(@D)
-	LAYOUT_DEF=$< NETLIST_OUT=$@ openroad -no_init -no_splash -exit checks/layout_netlist.tcl > $(SCAN_DIR)/final.log 2>&1 \
-		|| { tail -20 $(SCAN_DIR)/final.log; exit 1; }
+	LAYOUT_DEF=$< NETLIST_OUT=$@ openroad -no_init -no_splash -exit checks/layout_netlist.tcl > $(@:.v=.log) 2>&1 \
+		|| { tail -20 $(@:.v=.log); exit 1; }
+endif
 
 scan-shift: $(CELL_MODELS) $(SCAN_NETLIST)
+	@echo "scan-shift: $(SCAN_NETLIST)$(if $(SCAN_LAYOUT), from $(SCAN_LAYOUT))"
 	mkdir -p $(SCAN_DIR)/$(SCAN_RUN)
 	python3 checks/scan_chains.py $(SCAN_CHAINS) --out $(SCAN_DIR)/$(SCAN_RUN)/chains.svh
 	$(call netlist_sim,checks/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS),$(SCAN_DIR)/$(SCAN_RUN),scan_shift_tb,$(SCAN_LOG)) \
@@ -51,7 +55,7 @@ scan-shift-fails: $(CELL_MODELS) $(SCAN_NETLIST)
 	mkdir -p $(SCAN_DIR)/broken
 	python3 checks/break_netlist.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --skip-scan-flop 3 500 \
 		--out $(SCAN_DIR)/broken/netlist.v
-	! $(MAKE) --no-print-directory scan-shift SCAN_RUN=broken SCAN_NETLIST=$(SCAN_DIR)/broken/netlist.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_RUN=broken SCAN_LAYOUT= SCAN_NETLIST=$(SCAN_DIR)/broken/netlist.v
 	grep -q '^chain 3: .*, [1-9][0-9]* mismatches' $(SCAN_DIR)/broken/shift.log
 	! grep '^chain [0-24-7]: .*, [1-9][0-9]* mismatches' $(SCAN_DIR)/broken/shift.log
 	@echo "the scan shift check failed on the broken chain, as it should"
