@@ -29,6 +29,7 @@ equivalence: $(EQ_NETLIST)
 	python3 tools/eqcheck_prepare.py --netlist $(EQ_NETLIST) --top $(EQ_TOP) --folder $(EQ_DIR) \
 		--remove-port scan_out $(addprefix --lib ,$(EQ_LIBS)) \
 		--clock core_clk --clock pclk --clock scan_clk --hold scan_en=0 \
+		--reset core_rst_n=0 --reset presetn=0 --reset-cycles 8 \
 		--ignore-cell 'TAPCELL*' --ignore-cell 'FILLER*' --ignore-cell 'DECAP*' \
 		--findings $(EQ_DIR)/in/findings.txt $(if $(wildcard $(EQ_HINTS)),--hints in/hints) \
 		--budget $(EQ_BUDGET_S) --threads 4

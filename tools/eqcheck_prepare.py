@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
+    parser.add_argument("--reset", action="append", default=[], help="PORT=LEVEL")
+    parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--hints", default="")
     parser.add_argument("--findings", default="")
     parser.add_argument("--ignore-cell", action="append", default=[])
@@ -63,7 +65,9 @@ def main():
                     print("eqcheck prepare: golden_x dont_care because of: %s" % line.strip())
                     golden_x = "dont_care"
 
-    holds = ", ".join("%s: %s" % tuple(item.split("=", 1)) for item in args.hold)
+    def mapped(items):
+        return "{" + ", ".join("%s: %s" % tuple(item.split("=", 1)) for item in items) + "}"
+
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -76,12 +80,17 @@ def main():
         "coarse_cells: true",
         "clock: %s" % listed(args.clock),
         "control_rule: off",
-        "constants: {%s}" % holds,
+        "constants: %s" % mapped(args.hold),
         "budget_wall_s: %d" % args.budget,
         "threads: %d" % args.threads,
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    # Both designs start from their resets, so the candidate is not judged from states
+    # that the golden never reaches.
+    if args.reset:
+        lines.append("reset: %s" % mapped(args.reset))
+        lines.append("reset_cycles: %d" % args.reset_cycles)
     if args.ignore_cell:
         lines.append("ignored_cells: %s" % listed(args.ignore_cell))
     if args.hints:
