@@ -7,15 +7,17 @@ namespace eval trunk_plan {
 # Delay figures at SS, LVT, 20 ps input slew, from the kit's Liberty tables.
 # Trunk buffer BUFx12f driving the next one (2.26 fF): 19.9 ps, and 0.51 ps for each
 # further fF. Pad cells driving one BUFx12f: BUFx3 23.9, BUFx8 28.5, BUFx4 31.5 ps.
-# ICGx1 from CLK to GCLK driving one BUFx12f: 33 ps. The mux stage of the clock_mux
-# wrapper is taken as 30 ps, the AO22x2 delay into one BUFx12f. Ungated taps use
-# BUFx4, the nearest match to the gate, so that leaves behind gates and taps start level.
+# ICGx1 from CLK to GCLK driving one BUFx12f: 25.1 ps in LVT, 32.6 ps in RVT. The mux
+# stage of the clock_mux wrapper is taken as 30 ps, the AO22x2 delay into one BUFx12f.
+# Ungated taps use the pad cell nearest the gate's delay, so that leaves behind gates
+# and taps start level.
 variable buffer_cell BUFx12f_ASAP7_75t_L
 variable buffer_ps 19.9
 variable pad_cells {BUFx3_ASAP7_75t_L 23.9 BUFx8_ASAP7_75t_L 28.5 BUFx4_ASAP7_75t_L 31.5}
-variable gate_ps 33.0
-variable tap_cell BUFx4_ASAP7_75t_L
-variable tap_ps 31.5
+variable gate_delays {ICGx1_ASAP7_75t_L 25.1 ICGx1_ASAP7_75t_R 32.6}
+variable gate_ps
+variable tap_cell
+variable tap_ps
 variable mux_ps 30.0
 
 # The trunk runs on M6 and M7 at twice the width and spacing. Halving the platform's
@@ -250,11 +252,10 @@ proc run {} {
     variable nodes {}
     variable node
     array unset node
-    foreach figure {buffer_cell buffer_ps gate_ps tap_cell tap_ps mux_ps wire_ps_per_um buffer_spacing_um
-                    gate_target_ps sink_target_ps skew_target_ps} {
+    foreach figure {buffer_cell buffer_ps pad_cells gate_delays gate_ps tap_cell tap_ps mux_ps wire_ps_per_um
+                    buffer_spacing_um gate_target_ps sink_target_ps skew_target_ps} {
         variable $figure
     }
-    set tap_target_ps [expr {$gate_target_ps + $gate_ps}]
     set flow_build [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/flow"}]
     file mkdir $flow_build
 
@@ -352,6 +353,19 @@ proc run {} {
         }
         set enable($name) [lindex $flops 0]
     }
+    set gate_master [[[lindex [array get gate] 1] getMaster] getName]
+    if {![dict exists $gate_delays $gate_master]} {
+        error "trunk plan: no delay figure for the clock gate cell $gate_master"
+    }
+    set gate_ps [dict get $gate_delays $gate_master]
+    set tap_ps 0.0
+    foreach {cell delay} $pad_cells {
+        if {$tap_ps == 0.0 || abs($delay - $gate_ps) < abs($tap_ps - $gate_ps)} {
+            set tap_cell $cell
+            set tap_ps $delay
+        }
+    }
+    set tap_target_ps [expr {$gate_target_ps + $gate_ps}]
 
     # macros of each gated region, by the gate that drives their clock
     foreach name $gate_names {
