@@ -60,18 +60,32 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
     if {[$net getWire] eq "NULL"} { incr unrouted } else { incr routed }
 }
+set annotated 0
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef -corner ss $::env(SPEF)
     read_spef -corner ff $::env(SPEF)
     set parasitics "read from $::env(SPEF)"
+    set annotated 1
 } elseif {$routed > 0 && $unrouted <= 0.01 * ($routed + $unrouted)} {
+    # A SPEF node is written net:index, which reads as a pin of an instance of the same name, and
+    # its wire is then dropped. Such nets are renamed in this session only.
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(CHECK_DIR)/extracted.spef
     write_spef $spef
     read_spef -corner ss $spef
     read_spef -corner ff $spef
-    set parasitics "extracted with [file tail $::env(RCX_RULES)], $unrouted of [expr {$routed + $unrouted}] nets without wires"
+    set parasitics "extracted with [file tail $::env(RCX_RULES)], $unrouted of [expr {$routed + $unrouted}] nets\
+        without wires, $renamed renamed apart from an instance"
+    set annotated 1
 } elseif {$routed == 0} {
     # Clock nets are routed on M6 and M7 only, so an unrouted tree is priced at those layers
     # rather than at the platform's average clock wire.
@@ -80,6 +94,17 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "estimated from placement, the layout has no routing"
 } else {
     error "$routed nets are routed and $unrouted are not, so the layout is only partly routed"
+}
+
+# Every driver must have its whole net annotated, or some wire is missing from the delays.
+if {$annotated} {
+    tee -variable annotation -quiet {report_parasitic_annotation}
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "cannot read the parasitic annotation report:\n$annotation"
+    }
+    if {$partial > 0} {
+        error "$partial drivers have only part of their net in the parasitics"
+    }
 }
 
 # core_clk sinks

@@ -111,7 +111,8 @@ CLOCK_LOG      = $(CLOCK_DIR)/$(CLOCK_RUN)/clock.log
 clock-targets:
 	@test -n "$(CLOCK_DEF)" || { echo "clock-targets: no layout with a clock tree under $(CHECK_FLOW)"; exit 1; }
 	mkdir -p $(CLOCK_DIR)/$(CLOCK_RUN)
-	LAYOUT_DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) TRUNK_PLAN=$(CLOCK_PLAN) FF_LIBS="$(CLOCK_FF_LIBS)" \
+	@echo "clock-targets: $(CLOCK_DEF) against $(CLOCK_PLAN), log $(CLOCK_LOG)"
+	@LAYOUT_DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) TRUNK_PLAN=$(CLOCK_PLAN) FF_LIBS="$(CLOCK_FF_LIBS)" \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CHECK_DIR=$(CLOCK_DIR)/$(CLOCK_RUN) \
 		taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/clock_targets.tcl \
 		> $(CLOCK_LOG) 2>&1 || { sed -n '/^clock targets of/,$$p' $(CLOCK_LOG); grep '^Error' $(CLOCK_LOG); exit 1; }
