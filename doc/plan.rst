@@ -210,3 +210,154 @@ core reset, so every gated region is clocked through reset.
 Every write from a gated region into ungated registers (tap updates, reseed, status)
 is qualified by the enable flop of that region, and a region clears its valid flags
 when it reopens.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W by H with W = 2H, and the notch takes the top
+right half of the width and 60% of the height, 30% of the box, so the L's area is
+``1.4 H^2``. The receive decimation filter sits in the notch at chip level, so the notch
+has no rows and carries a hard placement blockage and obstructions on every routing and
+cut layer. The die itself is the rectangle, because the router's pin checks reject pins on
+the inner edges of a polygon die. The receive pins sit 0.1 um inside the L on the notch's
+two inner edges.
+
+The size follows from the first synthesis at 20 taps (``flow/floorplan.tcl`` prints the
+figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - standard cells after synthesis
+     - 7,349 um2
+   * - swap of 8,412 flops to scan flops
+     - 613 um2
+   * - macro row: nine macros with 2 um halos and 6 um pin channels
+     - 5,962 um2
+   * - L at 53% utilization
+     - 26,271 um2, so H = 137.0 um
+   * - die, rounded to pairs of rows
+     - 274.32 x 137.16 um, L area 26,338 um2
+
+The macro row sets a floor of its own: its 129.6 um length plus margins needs H of at least
+132.8 um, so area and row bind at almost the same size.
+
+The upper leg (the left half, top 60%) carries the nine macros in one row along its top
+edge, set A at the left, set B next and the matrix macro nearest the notch. fakeram pins
+all lie on one edge, so each facing pair (one macro mirrored) shares a 6 um pin channel.
+Under the row sit the snapshot control and the solver's address and window logic. The
+bottom leg (full width, bottom 40%) follows the data from left to right: transmit port
+registers and the history line at the left edge, the APB register file below them, then
+the LMS, multipliers and tap registers, the clip detector and subtractor under the notch,
+and the output registers at the bottom right. Port registers for ``rx_*``, ``tx_*`` and
+``out_*`` are placed within 4 um of their pins before global placement.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - ``tx_*``
+     - left, upper half of the bottom leg
+   * - APB, ``pclk``, ``presetn``
+     - left, lower half
+   * - ``rx_*``
+     - both inner edges of the notch, near the inner corner
+   * - ``out_*``
+     - bottom, the right fifth
+   * - ``core_clk``, ``scan_clk``, ``core_rst_n``
+     - bottom centre
+   * - ``scan_*``
+     - bottom, left of centre
+
+Clock trunk
+-----------
+
+``core_clk`` enters at the bottom centre, passes the root ``clock_mux``, and runs on M6 and
+M7 at double width and spacing to a hub in the middle of the bottom leg. From the hub the
+trunk runs west and east along the bottom leg, and north up the notch's inner edge into the
+upper leg, where it turns west under the macro row. Each gate and its sequencer flop (3 um
+apart) sits on the trunk where its region starts. Delay pads bring every gate to about
+180 ps, and the ungated taps to about 210 ps, so that the leaf trees below all taps can be
+built to one depth. ``flow/trunk_plan.tcl`` writes the plan at floorplan
+(``build/flow/trunk_plan.csv``) with a BUFx12f stage at 19.9 ps, wire at 0.075 ps/um with
+buffers at most 60 um apart, 25 ps through the clock gate and 30 ps through the root mux.
+
+.. list-table:: Planned gate positions and latencies
+   :header-rows: 1
+
+   * - gate
+     - position (um)
+     - planned latency
+   * - ``u_gate_lms``
+     - 141.2, 27.5
+     - 180.5 ps
+   * - ``u_gate_set_a``
+     - 27.8, 86.1
+     - 183.7 ps
+   * - ``u_gate_set_b``
+     - 81.2, 86.1
+     - 179.7 ps
+   * - ``u_gate_solver``
+     - 120.3, 86.1
+     - 180.8 ps
+
+Set A's plain path already takes 183.7 ps, so it is not padded down to 180. The budget
+is 350 ps of insertion, pin to every sink through the gates, and 80 ps of skew.
+``pclk`` has its own small tree at the left edge.
+
+Power grid
+----------
+
+Cell rails run on M1 and M2. The mesh is M9 vertical straps, 0.8 um wide and 8 um apart
+for each net, which are the block's supply pins, and M8 horizontal straps over the macros.
+Stacks join the M9 straps to the M2 rails at every crossing and to the macros' M4 supply
+pins. M8 stays off the cell rows, because a horizontal strap there lies over rails of the
+other supply along their whole length and the grid generator refuses it. The sizing note
+``flow/pdn_sizing.rst`` estimates the drop at 0.6% in the cell rows and 1.3% at a macro fed
+by one strap, with 40 mW of logic and 3 mW for each macro, against the 2% limit. The drop
+that sign-off measures at the workload's power replaces these estimates.
+
+Scan
+----
+
+There are eight chains. Chains 0 to 6 hold the core_clk flops (1,181 and six of 1,180),
+chain 7 the 139 pclk flops, so no chain crosses a clock domain and no lockup latches are
+needed. Flops are swapped for SDFH scan flops after the floorplan and stitched by location
+after the first global placement, in a serpentine over horizontal bands. SDFH has only QN,
+so every second flop inverts and the chain file records the parity. The 20 synchronizer
+flops stay out of the chains. In the RTL each ``scan_out`` bit is ``scan_mode`` ANDed with
+its ``scan_in`` bit, an empty chain, and the stitch puts the chain between the two.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 30 ps on core_clk and 0.3 ns on pclk, hold uncertainty 10 ps, with 5%
+OCV on cells and nets and 10% on the macros, which have a typical view only. Port budgets
+count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - receive pin to input register
+     - 941 - 375 - 30 = 536 ps, register within 4 um of its pin
+   * - transmit pin to input register
+     - 941 - 470 - 30 = 441 ps
+   * - output register to pin
+     - 941 - 425 - 30 = 486 ps
+   * - SRAM read
+     - 240 ps clock to data (10% derated), then one register
+   * - LMS error broadcast
+     - one whole cycle from the error register to the LMS input registers
+   * - complex multiply, 12 x 18
+     - two pipeline stages
+   * - gate enable
+     - sequencer flop and one OR gate to the gate, inside one cycle
+
+Crossings between pclk and core_clk carry a ``set_max_delay`` of one core period with
+``-ignore_clock_latency`` and ``set_false_path -hold``, never a clock group, because the
+data is held stable while its request toggle is in flight.
