@@ -1,10 +1,10 @@
 # Clock figures of a stage against the trunk plan: gate latencies, insertion and skew of core_clk.
 
 # Rising-edge arrival at a pin, midway between early and late, in one scene.
-proc mean_rise_arrival {pin scene} {
+proc mean_rise_arrival {pin scene {clock core_clk}} {
     tee -variable text -quiet [list report_arrival -scene $scene -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no core_clk arrival at [get_full_name $pin] in scene $scene"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no $clock arrival at [get_full_name $pin] in scene $scene"
     }
     return [expr {($early + $late) / 2.0}]
 }

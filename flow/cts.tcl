@@ -73,12 +73,14 @@ if {!$on_pin} {
 }
 set root_net [[pin_of $mux out] getNet]
 set out_net($mux_name) $root_net
+set pclk_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
+set pclk_net [[pin_of $pclk_mux out] getNet]
 
 # trunk cells
 # Each planned buffer, pad and tap becomes a cell with its own net. A gate's clock pin moves to
 # the net of its planned feed. The plan puts a buffer at the end of every arm segment, also of
-# the 1 um jog from the hub to the notch edge, which would only add a stage to the long arm, so
-# a buffer that close to its driving buffer is left out.
+# the 1 um jog from the hub to the notch edge and the last one at the set A gate. Neither drives
+# a wire of its own, and each would add a stage to the long arm, so both are left out.
 set trunk_cells {}
 set tap_nets {}
 set gate_nets {}
@@ -103,6 +105,19 @@ dict for {name node} $plan_nodes {
             set jog [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
             if {$kind eq "buffer" && $parent_kind eq "buffer" && $jog < 2.0} {
                 puts [format "trunk: %s is %.1f um from %s and is left out" $name $jog $parent]
+                set out_net($name) $out_net($parent)
+                continue
+            }
+            set children [dict filter $plan_nodes script {child node} {expr {[lindex $node 4] eq $name}}]
+            set local 1
+            dict for {child node} $children {
+                lassign $node child_kind child_cell child_x child_y
+                if {$child_kind ni {gate tap} || abs($child_x - $x) + abs($child_y - $y) > 2.0} {
+                    set local 0
+                }
+            }
+            if {$kind eq "buffer" && $local} {
+                puts "trunk: $name drives only the gate and tap beside it and is left out"
                 set out_net($name) $out_net($parent)
                 continue
             }
@@ -164,18 +179,8 @@ foreach net $gate_nets {
 }
 puts "[llength $macro_pins] macro clock pins taken off the gate nets"
 
-# legal sites for the trunk
-detailed_placement
-dict for {name inst} $trunk_cells {
-    $inst setPlacementStatus FIRM
-}
-global_connect
-
-# pad trim
-# The pads bring each gate and ungated tap to the plan's latency. Where the built trunk is late
-# by more than 5 ps at a gate, or at a tap with no gate beside it, pads next to that end are
-# taken out.
-proc remove_pad {name} {
+# Takes a trunk cell out and joins its loads to its input net.
+proc remove_trunk_cell {name} {
     global trunk_cells
     set inst [dict get $trunk_cells $name]
     set input [[pin_of $inst in] getNet]
@@ -190,6 +195,41 @@ proc remove_pad {name} {
     dict unset trunk_cells $name
 }
 
+# port buffers
+# Every port that meets logic gets a buffer of its own at its pin. core_clk gets a BUFx2 ahead
+# of its mux, which adds the least to the trunk (17 ps, against 22 for a BUFx12f). Ports that
+# reach nothing are left bare.
+set clock_ports {core_clk pclk scan_clk}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [$port getBBox]
+    set cell [expr {[$port getName] eq "core_clk" ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set buffer [insert_buffer -net [sta::db_to_sta_net $net] -buffer_cell $cell -buffer_name port_buffer -net_name port_net \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+    if {[$port getName] in $clock_ports} {
+        [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]] setSigType CLOCK
+    }
+}
+
+# legal sites for the trunk
+detailed_placement
+dict for {name inst} $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+global_connect
+
+# pad trim
+# The pads bring each gate and ungated tap to the plan's latency. Where the built trunk is late
+# by more than 5 ps at a gate, or at a tap with no gate beside it, pads next to that end are
+# taken out.
 set gate_feeds [lmap end $ends {expr {[string match u_gate_* [lindex $end 0]] ? [lindex $end 2] : [continue]}}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -201,7 +241,7 @@ foreach end $ends {
         set gap [expr {[mean_rise_arrival [sta::db_to_sta_pin $pin] ss] - $planned}]
         if {$gap <= 5.0 || [lindex [dict get $plan_nodes $parent] 0] ne "pad" || ![dict exists $trunk_cells $parent]} break
         puts [format "trunk: %s is %.1f ps late, so %s is taken out" $name $gap $parent]
-        remove_pad $parent
+        remove_trunk_cell $parent
         set parent [lindex [dict get $plan_nodes $parent] 4]
         estimate_parasitics -placement
     }
@@ -226,8 +266,11 @@ foreach net $gate_nets {
 }
 
 # trunk wiring
-# Double width and spacing on the trunk's layers, M6 and M7.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The width table of M6 and M7 goes from 0.032 um straight to 0.16 um, so a double-width trunk
+# is not legal there, and the router tapered it to the minimum width without the rule's spacing.
+# The trunk keeps double spacing at the minimum width. A 0.16 um trunk routed clean but added
+# 9 ps at every sink through its capacitance.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 assign_ndr -ndr clock_trunk -net [$root_net getName]
 dict for {name inst} $trunk_cells {
     if {![dict exists $plan_nodes $name] || [lindex [dict get $plan_nodes $name] 0] eq "tap"} continue
@@ -238,8 +281,6 @@ dict for {name inst} $trunk_cells {
 # Only the taps, the gate outputs and pclk's mux output are listed, so the trunk is kept as it is.
 # The platform prices clock wires at 51 ohm/um, where M5 has 19.
 set_wire_rc -clock -layer M5
-set pclk_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
-set pclk_net [[pin_of $pclk_mux out] getNet]
 clock_tree_synthesis -clk_nets [lmap net [concat $tree_roots $pclk_net] {$net getName}] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_slew 45 -max_skew 40 -apply_ndr none
@@ -303,7 +344,7 @@ estimate_parasitics -placement
 # Each tap and gate has its own tree, and a small one ends far earlier than the solver's 4,000
 # registers. Buffers go in at the root of every tree that ends over 10 ps before the latest,
 # and at each macro's own feed.
-proc mean_tree_arrival {root} {
+proc mean_tree_arrival {root {clock core_clk}} {
     set pins {}
     foreach net [tree_nets $root] {
         lappend pins {*}[register_pins $net]
@@ -312,7 +353,7 @@ proc mean_tree_arrival {root} {
     set sum 0.0
     set count 0
     for {set i 0} {$i < [llength $pins]} {incr i $step} {
-        set sum [expr {$sum + [mean_rise_arrival [sta::db_to_sta_pin [lindex $pins $i]] ss]}]
+        set sum [expr {$sum + [mean_rise_arrival [sta::db_to_sta_pin [lindex $pins $i]] ss $clock]}]
         incr count
     }
     return [expr {$sum / $count}]
@@ -323,14 +364,18 @@ foreach root $tree_roots {
     set arrival([$root getName]) [mean_tree_arrival $root]
     set latest [expr {max($latest, $arrival([$root getName]))}]
 }
+# pclk's tree is brought to the same latency too. In scan shift scan_clk drives both roots, and
+# a pclk tree 190 ps early broke hold into core registers and at the APB outputs.
+set clock_of([$pclk_net getName]) pclk
 set balance_count 0
-foreach root [concat $tree_roots $macro_roots] {
+foreach root [concat $tree_roots $macro_roots $pclk_net] {
+    set clock [expr {[info exists clock_of([$root getName])] ? $clock_of([$root getName]) : "core_clk"}]
     if {![info exists arrival([$root getName])]} {
-        set arrival([$root getName]) [mean_tree_arrival $root]
+        set arrival([$root getName]) [mean_tree_arrival $root $clock]
     }
     set name [$root getName]
     set added 0
-    while {$latest - $arrival($name) > 10.0 && $added < 12} {
+    while {$latest - $arrival($name) > 10.0 && $added < 16} {
         set driver [lindex [lmap load [$root getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
         lassign [center_of $driver] x y
         set cell [expr {$latest - $arrival($name) > 25.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
@@ -339,7 +384,7 @@ foreach root [concat $tree_roots $macro_roots] {
         incr added
         incr balance_count
         estimate_parasitics -placement
-        set arrival($name) [mean_tree_arrival $root]
+        set arrival($name) [mean_tree_arrival $root $clock]
     }
     puts [format "balance: %s ends at %.1f ps, %d buffers added, latest tree %.1f ps" $name $arrival($name) $added $latest]
 }
