@@ -123,7 +123,9 @@ dict for {name node} $plan_nodes {
             }
             set master [[ord::get_db] findMaster $cell]
             set inst [odb::dbInst_create $block $master clk_$name]
-            set net [odb::dbNet_create $block clk_$name]
+            # The net must not share the buffer's name, or an extracted node such as
+            # clk_trunk_hub_1:37 reads back as a pin of the buffer and its wire is lost.
+            set net [odb::dbNet_create $block clk_${name}_net]
             $net setSigType CLOCK
             [pin_of $inst in] connect $out_net($parent)
             [pin_of $inst out] connect $net
