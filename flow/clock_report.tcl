@@ -1,4 +1,5 @@
-# Clock figures of a stage against the trunk plan: gate latencies, insertion and skew of core_clk.
+# Shared by the stages from the clock tree on: clock figures against the trunk plan, the constraint
+# check on propagated clocks and hold repair with the shift paths.
 
 # Rising-edge arrival at a pin, midway between early and late, in one scene.
 proc mean_rise_arrival {pin scene {clock core_clk}} {
@@ -115,4 +116,16 @@ proc check_constraints_on_tree {} {
     if {[llength $faults]} {
         error "[llength $faults] endpoints are unconstrained in the func constraints, such as:\n[join [lrange $faults 0 19] \n]"
     }
+}
+
+# Hold repair at both corners with the scan shift paths in it. scan_en and scan_in are freed, and
+# scan_in gets the shift mode's zero minimum delay against the core clock's mean arrival, so the
+# chains and their first flops get hold buffers too. The case analysis is put back after.
+proc repair_hold {margin} {
+    set scan_ports [get_ports {scan_en scan_in[*]}]
+    unset_case_analysis $scan_ports
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
+    repair_timing -hold -hold_margin $margin
+    unset_input_delay -min [get_ports {scan_in[*]}]
+    set_case_analysis 0 $scan_ports
 }

@@ -216,6 +216,9 @@ foreach port [$block getBTerms] {
     set cell [expr {[$port getName] eq "core_clk" ? "BUFx2_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
     set buffer [insert_buffer -net [sta::db_to_sta_net $net] -buffer_cell $cell -buffer_name port_buffer -net_name port_net \
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+    # Repair would take a buffer out again where the port is held constant in func (scan_in) or
+    # is timed by set_max_delay alone (the resets).
+    set_dont_touch $buffer
     if {[$port getName] in $clock_ports} {
         [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]] setSigType CLOCK
     }
@@ -406,10 +409,7 @@ report_clock_plan 6_cts_tree
 # Setup at ss, hold at both corners.
 repair_design
 repair_timing -setup -setup_margin 10
-# scan_en is freed for the hold repair alone, so the scan chains' shift paths get it too.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+repair_hold 10
 detailed_placement
 global_connect
 

@@ -24,10 +24,7 @@ global_route -congestion_report_file $report_dir/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-# scan_en is freed for the hold repair alone, so the scan chains' shift paths get it too.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
+repair_hold 10
 
 global_route -start_incremental
 detailed_placement
