@@ -126,10 +126,11 @@ $(FLOW)/5_detail_place.odb: $(FLOW)/5_detail_place.sha256
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 export FF_LIBS
 
-.PHONY: cts global_route detail_route route final
+.PHONY: cts global_route shift_hold detail_route route final
 cts: $(FLOW)/6_cts.odb
 global_route: $(FLOW)/7_global_route.odb
-detail_route: $(FLOW)/8_detail_route.odb
+shift_hold: $(FLOW)/8_shift_hold.odb
+detail_route: $(FLOW)/9_detail_route.odb
 route: detail_route
 final: $(FLOW)/final.gds
 
@@ -151,19 +152,28 @@ $(FLOW)/7_global_route.sha256: $(FLOW)/6_cts.odb FORCE
 $(FLOW)/7_global_route.odb: $(FLOW)/7_global_route.sha256
 	$(call layout_stage,7_global_route,$(PLACE_THREADS),$(PLACE_CPUS),global_route)
 
+# hold repair in scan shift
+SHIFT_HOLD_INPUTS = $(FLOW)/7_global_route.odb $(SDC_SHIFT) flow/common.tcl flow/corners.tcl flow/shift_hold.tcl \
+                    flow/picture.tcl tools/tools.mk
+$(FLOW)/8_shift_hold.sha256: $(FLOW)/7_global_route.odb FORCE
+	$(call stamp,$(SHIFT_HOLD_INPUTS),$(PNR_VERSION) $(FF_LIBS))
+
+$(FLOW)/8_shift_hold.odb: $(FLOW)/8_shift_hold.sha256
+	$(call layout_stage,8_shift_hold,$(PLACE_THREADS),$(PLACE_CPUS),shift_hold)
+
 # fill and detailed routing
-DETAIL_ROUTE_INPUTS = $(FLOW)/7_global_route.odb $(SDC_FUNC) flow/common.tcl flow/corners.tcl flow/clock_report.tcl \
+DETAIL_ROUTE_INPUTS = $(FLOW)/8_shift_hold.odb $(SDC_FUNC) flow/common.tcl flow/corners.tcl flow/clock_report.tcl \
                       flow/detail_route.tcl flow/picture.tcl tools/tools.mk
-$(FLOW)/8_detail_route.sha256: $(FLOW)/7_global_route.odb FORCE
+$(FLOW)/9_detail_route.sha256: $(FLOW)/8_shift_hold.odb FORCE
 	$(call stamp,$(DETAIL_ROUTE_INPUTS),$(PNR_VERSION) $(FF_LIBS))
 
-$(FLOW)/8_detail_route.odb: $(FLOW)/8_detail_route.sha256
-	$(call layout_stage,8_detail_route,$(PLACE_THREADS),$(PLACE_CPUS),detail_route)
+$(FLOW)/9_detail_route.odb: $(FLOW)/9_detail_route.sha256
+	$(call layout_stage,9_detail_route,$(PLACE_THREADS),$(PLACE_CPUS),detail_route)
 
 # final views: DEF, database and netlist from the router, then the GDS merged by KLayout
-FINAL_INPUTS = $(FLOW)/8_detail_route.odb $(SDC_FUNC) flow/common.tcl flow/final.tcl flow/merge_gds.py \
+FINAL_INPUTS = $(FLOW)/9_detail_route.odb $(SDC_FUNC) flow/common.tcl flow/final.tcl flow/merge_gds.py \
                flow/picture.tcl tools/tools.mk
-$(FLOW)/final.sha256: $(FLOW)/8_detail_route.odb FORCE
+$(FLOW)/final.sha256: $(FLOW)/9_detail_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PNR_VERSION))
 
 $(FLOW)/final.odb: $(FLOW)/final.sha256
