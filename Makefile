@@ -47,7 +47,9 @@ THREADS       ?= 4
 CPUS          ?= 0-3
 PLACE_THREADS ?= 8
 PLACE_CPUS    ?= 0-7
-DIE_HEIGHT    ?=
+# The outline frozen at RTL freeze (die 274.32 x 137.16 um): the floorplan takes the height from
+# here, and its sizing from the synthesized area is printed beside it only.
+DIE_HEIGHT    ?= 137.16
 
 export TOP TAPS DESIGN_JSON RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS DONT_USE DIE_HEIGHT
 export FLOW_BUILD_DIR := $(FLOW)

@@ -86,17 +86,29 @@ set derived_height [expr {sqrt($l_area / 1.4)}]
 
 # The upper leg must hold the macro row between the core margins, with 1 um for track snapping.
 set least_height [expr {$row_width + 2 * $core_margin + 1.0}]
-set height [expr {max($derived_height, $least_height)}]
+set sized_height [expr {max($derived_height, $least_height)}]
+set sized_height [expr {ceil($sized_height / (2 * $row_height)) * 2 * $row_height}]
+# The outline was frozen at RTL freeze from this sizing, and the Makefile pins its height
+# (DIE_HEIGHT), so a netlist change no longer moves it. Without DIE_HEIGHT the sizing decides.
 if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
     set height $::env(DIE_HEIGHT)
+    set height_source "pinned by DIE_HEIGHT"
+} else {
+    set height $sized_height
+    set height_source "from the sizing"
 }
-set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+set height [expr {ceil($height / (2 * $row_height) - 1e-9) * 2 * $row_height}]
 set width [expr {2 * $height}]
+# The L keeps the die less its notch: the right half of the width over the top 60% of the height.
+set pinned_l_area [expr {$width * $height - ($width / 2) * (0.6 * $height)}]
 set sizing [list \
     [format "cells %.0f um2, %d flops add %.0f um2 as scan flops" $cell_area $flop_count $scan_growth] \
     [format "macro row %.2f um long, footprint with halos and channels %.0f um2" $row_width $footprint] \
-    [format "L area at %.0f %%: %.0f um2, so H = %.2f um (the row needs %.2f)" [expr {100 * $utilization}] $l_area $derived_height $least_height] \
-    [format "die %.2f x %.2f um" $width $height]]
+    [format "L area at %.0f %%: %.0f um2, so H = %.2f um (the row needs %.2f), %.2f um on the row grid" \
+        [expr {100 * $utilization}] $l_area $derived_height $least_height $sized_height] \
+    [format "die %.2f x %.2f um, height %s" $width $height $height_source] \
+    [format "utilization over the L of %.0f um2: %.1f %%" $pinned_l_area \
+        [expr {100 * ($cell_area + $scan_growth + $footprint) / $pinned_l_area}]]]
 puts [join $sizing \n]
 set out [open $report_dir/sizing.txt w]
 puts $out [join $sizing \n]

@@ -89,3 +89,9 @@ max = 8
 figure = "solve_cycles_at_16_taps"
 value = "bench_solve_cycles * 256.0 / (bench_taps * bench_taps)"
 max = 45000
+
+# outline frozen at RTL freeze: bounding box 274.32 um x 137.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 37625
+max = 37626
