@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and saw
-only the requirements and the plan. Each finding below was shown with a worked case.
-A second reading of the plan added the last three rows. The column "covered by" names
+Before design work the plan was read against the requirements alone, and each finding
+below comes with a worked case that breaks the plan as written. A second reading of the
+plan added the last three rows. The column "covered by" names
 the test or run that shows the fix, and the status of each is in the README.
 
 .. list-table::
