@@ -231,28 +231,6 @@ dict for {name inst} $trunk_cells {
 }
 global_connect
 
-# pad trim
-# The pads bring each gate and ungated tap to the plan's latency. Where the built trunk is late
-# by more than 5 ps at a gate, or at a tap with no gate beside it, pads next to that end are
-# taken out.
-set gate_feeds [lmap end $ends {expr {[string match u_gate_* [lindex $end 0]] ? [lindex $end 2] : [continue]}}]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach end $ends {
-    lassign $end name pin parent
-    if {![string match u_gate_* $name] && $parent in $gate_feeds} continue
-    set planned [lindex [dict get $plan_nodes $parent] 5]
-    while 1 {
-        set gap [expr {[mean_rise_arrival [sta::db_to_sta_pin $pin] ss] - $planned}]
-        if {$gap <= 5.0 || [lindex [dict get $plan_nodes $parent] 0] ne "pad" || ![dict exists $trunk_cells $parent]} break
-        puts [format "trunk: %s is %.1f ps late, so %s is taken out" $name $gap $parent]
-        remove_trunk_cell $parent
-        set parent [lindex [dict get $plan_nodes $parent] 4]
-        estimate_parasitics -placement
-    }
-    puts [format "trunk: %s at %+.1f ps from the plan" $name $gap]
-}
-
 # large regions
 # The solver's 4,000 registers cover most of the left half of the die, far from its gate under
 # the matrix macro, and its tree is the deepest. The gate of a region that large is sized up to
@@ -282,13 +260,105 @@ dict for {name inst} $trunk_cells {
     assign_ndr -ndr clock_trunk -net [[[pin_of $inst out] getNet] getName]
 }
 
+# pad trim
+# The pads bring each gate and ungated tap to the plan's latency. Up to the balance below, the
+# clock wires on M6 and M7 are priced as the trunk extracts once routed, at about 0.11 fF/um
+# (the trunk of c4be48a at double spacing), where the layer table gives the minimum-pitch 0.176
+# and 0.147. Priced at those, every trunk end read 7 to 9 ps late, so the gates lost a whole
+# pad each, and the solver's wide tree read 17 ps late against 7 to 15 for the others, so the
+# balance pulled every other tree after it.
+# A tap with no gate beside it loses pads while it is more than 5 ps late. A gate keeps the
+# chain of its first pads, the last one of any pad cell, that lands nearest 10 ps ahead of
+# its plan. The leaf trees take about 150 ps where the plan allows 95, so gates on the plan
+# would put the latest sinks at the insertion limit.
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.11
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.11
+set gate_feeds [lmap end $ends {expr {[string match u_gate_* [lindex $end 0]] ? [lindex $end 2] : [continue]}}]
+set pad_delays [dict create BUFx12f_ASAP7_75t_L 19.9 BUFx3_ASAP7_75t_L 23.9 BUFx8_ASAP7_75t_L 28.5 BUFx4_ASAP7_75t_L 31.5]
+set gate_aim -10.0
+set resized {}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach end $ends {
+    lassign $end name pin parent
+    if {![string match u_gate_* $name] && $parent in $gate_feeds} continue
+    set planned [lindex [dict get $plan_nodes $parent] 5]
+    if {![string match u_gate_* $name]} {
+        while 1 {
+            set gap [expr {[mean_rise_arrival [sta::db_to_sta_pin $pin] ss] - $planned}]
+            if {$gap <= 5.0 || [lindex [dict get $plan_nodes $parent] 0] ne "pad" || ![dict exists $trunk_cells $parent]} break
+            puts [format "trunk: %s is %.1f ps late, so %s is taken out" $name $gap $parent]
+            remove_trunk_cell $parent
+            set parent [lindex [dict get $plan_nodes $parent] 4]
+            estimate_parasitics -placement
+        }
+        puts [format "trunk: %s at %+.1f ps from the plan" $name $gap]
+        continue
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        set gap [expr {[mean_rise_arrival [sta::db_to_sta_pin $pin] ss] - $planned}]
+        # pads from the gate back, as built
+        set pads {}
+        set node $parent
+        while {[lindex [dict get $plan_nodes $node] 0] eq "pad"} {
+            if {[dict exists $trunk_cells $node]} {
+                lappend pads $node
+            }
+            set node [lindex [dict get $plan_nodes $node] 4]
+        }
+        set best [list [expr {abs($gap - $gate_aim)}] 0 {}]
+        set removed 0.0
+        for {set cut 0} {$cut <= [llength $pads]} {incr cut} {
+            if {$cut == [llength $pads]} {
+                set landing [expr {$gap - $removed}]
+                if {abs($landing - $gate_aim) < [lindex $best 0] - 1.0} {
+                    set best [list [expr {abs($landing - $gate_aim)}] $cut {}]
+                }
+                break
+            }
+            set last [dict get $trunk_cells [lindex $pads $cut]]
+            set delay [dict get $pad_delays [[$last getMaster] getName]]
+            dict for {cell cell_delay} $pad_delays {
+                set landing [expr {$gap - $removed - $delay + $cell_delay}]
+                if {abs($landing - $gate_aim) < [lindex $best 0] - 1.0} {
+                    set best [list [expr {abs($landing - $gate_aim)}] $cut $cell]
+                }
+            }
+            set removed [expr {$removed + $delay}]
+        }
+        lassign $best deviation cut cell
+        if {$cut == 0 && ($cell eq "" || $cell eq [[[dict get $trunk_cells [lindex $pads 0]] getMaster] getName])} break
+        foreach pad [lrange $pads 0 [expr {$cut - 1}]] {
+            puts [format "trunk: %s is %+.1f ps from the plan, so %s is taken out" $name $gap $pad]
+            set resized [lsearch -all -inline -not -exact $resized [dict get $trunk_cells $pad]]
+            remove_trunk_cell $pad
+        }
+        if {$cell ne "" && $cell ne [[[dict get $trunk_cells [lindex $pads $cut]] getMaster] getName]} {
+            set pad [dict get $trunk_cells [lindex $pads $cut]]
+            puts [format "trunk: %s is %+.1f ps from the plan, so %s becomes %s" $name $gap [lindex $pads $cut] $cell]
+            $pad setPlacementStatus PLACED
+            $pad swapMaster [[ord::get_db] findMaster $cell]
+            lappend resized $pad
+        }
+        estimate_parasitics -placement
+    }
+    set gap [expr {[mean_rise_arrival [sta::db_to_sta_pin $pin] ss] - $planned}]
+    puts [format "trunk: %s at %+.1f ps from the plan" $name $gap]
+}
+if {[llength $resized]} {
+    detailed_placement
+    foreach pad $resized {
+        $pad setPlacementStatus FIRM
+    }
+}
+
 # leaf trees
 # Only the taps, the gate outputs and pclk's mux output are listed, so the trunk is kept as it is.
 # The platform prices clock wires at 51 ohm/um, where M5 has 19.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [lmap net [concat $tree_roots $pclk_net] {$net getName}] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_slew 45 -max_skew 40 -apply_ndr none
+    -max_slew 45 -max_skew 20 -apply_ndr none
 
 # sinks below a net, through the tree's buffers
 proc tree_nets {root} {
@@ -348,7 +418,8 @@ estimate_parasitics -placement
 # balance
 # Each tap and gate has its own tree, and a small one ends far earlier than the solver's 4,000
 # registers. Buffers go in at the root of every tree that ends over 10 ps before the latest,
-# and at each macro's own feed.
+# and at each macro's own feed. They are BUFx2 only: a BUFx4 at a tree's root added up to
+# 25 ps, and a tree that overshoots the latest sets the insertion delay.
 proc mean_tree_arrival {root {clock core_clk}} {
     set pins {}
     foreach net [tree_nets $root] {
@@ -383,7 +454,7 @@ foreach root [concat $tree_roots $macro_roots $pclk_net] {
     while {$latest - $arrival($name) > 10.0 && $added < 16} {
         set driver [lindex [lmap load [$root getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
         lassign [center_of $driver] x y
-        set cell [expr {$latest - $arrival($name) > 25.0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        set cell BUFx2_ASAP7_75t_L
         insert_buffer -net $name -buffer_cell $cell -buffer_name clk_balance -net_name clk_balance \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr added
@@ -397,6 +468,7 @@ foreach root [concat $tree_roots $macro_roots $pclk_net] {
 detailed_placement
 global_connect
 set_dont_touch [lmap inst [dict values $trunk_cells] {get_cells [$inst getName]}]
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Port budgets count from the mean arrival, which exists only once the tree is built.
 set ::clock_tree_built 1

@@ -24,7 +24,9 @@ global_route -congestion_report_file $report_dir/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_hold 10
+# Detailed routing took up to 8 ps of hold off the SRAM data inputs at FF, against these
+# global-route wires, so the margin here is 15 ps.
+repair_hold 15
 
 global_route -start_incremental
 detailed_placement
