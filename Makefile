@@ -128,12 +128,13 @@ $(FLOW)/5_detail_place.odb: $(FLOW)/5_detail_place.sha256
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 export FF_LIBS
 
-.PHONY: cts global_route shift_hold detail_route route final
+.PHONY: cts global_route shift_hold detail_route route eco final
 cts: $(FLOW)/6_cts.odb
 global_route: $(FLOW)/7_global_route.odb
 shift_hold: $(FLOW)/8_shift_hold.odb
 detail_route: $(FLOW)/9_detail_route.odb
 route: detail_route
+eco: $(FLOW)/10_eco.odb
 final: $(FLOW)/final.gds
 
 # clock tree, after the trunk plan written at floorplan
@@ -172,10 +173,19 @@ $(FLOW)/9_detail_route.sha256: $(FLOW)/8_shift_hold.odb FORCE
 $(FLOW)/9_detail_route.odb: $(FLOW)/9_detail_route.sha256
 	$(call layout_stage,9_detail_route,$(PLACE_THREADS),$(PLACE_CPUS),detail_route)
 
+# ECO on the routed layout: both modes at SS and FF on extracted wires, and a repair of what fails
+ECO_INPUTS = $(FLOW)/9_detail_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/common.tcl flow/corners.tcl flow/clock_report.tcl \
+             flow/eco.tcl flow/picture.tcl tools/tools.mk
+$(FLOW)/10_eco.sha256: $(FLOW)/9_detail_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION) $(FF_LIBS))
+
+$(FLOW)/10_eco.odb: $(FLOW)/10_eco.sha256
+	$(call layout_stage,10_eco,$(PLACE_THREADS),$(PLACE_CPUS),eco)
+
 # final views: DEF, database and netlist from the router, then the GDS merged by KLayout
-FINAL_INPUTS = $(FLOW)/9_detail_route.odb $(SDC_FUNC) flow/common.tcl flow/final.tcl flow/merge_gds.py \
+FINAL_INPUTS = $(FLOW)/10_eco.odb $(SDC_FUNC) flow/common.tcl flow/final.tcl flow/merge_gds.py \
                flow/picture.tcl tools/tools.mk
-$(FLOW)/final.sha256: $(FLOW)/9_detail_route.odb FORCE
+$(FLOW)/final.sha256: $(FLOW)/10_eco.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PNR_VERSION))
 
 $(FLOW)/final.odb: $(FLOW)/final.sha256

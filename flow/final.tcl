@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/10_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
