@@ -394,8 +394,9 @@ proc register_pins {net} {
 # macros on their region's tree
 # A macro clock pin loads 25 fF, as much as 50 register pins, and the tree builder would put
 # all of them on one early tree of their own. Each macro gets a BUFx12f in the rows under it,
-# fed by a BUFx2 beside its gate, and is balanced below like a tree of its own. The pins sit
-# high on the macro's edge, so the last wire runs about 40 um up the pin channel.
+# fed by a BUFx4 beside its gate, and is balanced below like a tree of its own. The pins sit
+# high on the macro's edge, so the last wire runs about 40 um up the pin channel. With a BUFx2
+# feed the set A and B macros were the latest sinks, at the insertion limit.
 set macro_roots {}
 foreach entry $macro_pins {
     lassign $entry iterm gate_net
@@ -408,7 +409,7 @@ foreach entry $macro_pins {
     set driver [insert_buffer -load_pins [list $macro/[[$iterm getMTerm] getName]] -buffer_cell BUFx12f_ASAP7_75t_L \
         -buffer_name clk_macro -net_name clk_macro \
         -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$macro_box yMin] / double($dbu) - 3.0}]]]
-    insert_buffer -load_pins [list [get_full_name $driver]/A] -buffer_cell BUFx2_ASAP7_75t_L \
+    insert_buffer -load_pins [list [get_full_name $driver]/A] -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name clk_macro_feed -net_name clk_macro_feed \
         -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
     lappend macro_roots [[[$block findInst [get_full_name $driver]] findITerm A] getNet]
@@ -454,9 +455,26 @@ foreach root [concat $tree_roots $macro_roots $pclk_net] {
     while {$latest - $arrival($name) > 10.0 && $added < 16} {
         set driver [lindex [lmap load [$root getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
         lassign [center_of $driver] x y
-        set cell BUFx2_ASAP7_75t_L
-        insert_buffer -net $name -buffer_cell $cell -buffer_name clk_balance -net_name clk_balance \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        # The macro feeds on a gate's net stay ahead of its balance buffers, since each macro is
+        # balanced at its own feed.
+        set loads {}
+        set feeds 0
+        foreach load [$root getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {[string match clk_macro_feed* [[$load getInst] getName]]} {
+                incr feeds
+                continue
+            }
+            lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
+        set where [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {$feeds} {
+            insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clk_balance \
+                -net_name clk_balance -location $where
+        } else {
+            insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clk_balance -net_name clk_balance \
+                -location $where
+        }
         incr added
         incr balance_count
         estimate_parasitics -placement
