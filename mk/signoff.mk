@@ -4,9 +4,10 @@
 # The sign-off command's core count is pinned, so that its sampled figures repeat.
 SIGNOFF_JOBS ?= 12
 
+# The views come first, since the command compares the committed LEF and Liberty with them.
 .PHONY: signoff
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory checks floorplan-check || status=1; \
+	$(MAKE) --no-print-directory checks floorplan-check lef-check || status=1; \
 	exit $$status

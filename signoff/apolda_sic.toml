@@ -72,3 +72,24 @@ reason = "the settings image is held while its request toggle is in flight and t
 scheme = "qualified"
 from = ["u_config_sync.status_word"]
 reason = "the status copy is held while its request toggle is in flight and taken when the synchronized toggle changes"
+
+# hand-off views, written by make views from the routed layout
+[[rebuilt]]
+committed = "views/apolda_sic.lef"
+built = "build/views/apolda_sic.lef"
+
+[[rebuilt]]
+committed = "views/apolda_sic_func_ss.lib"
+built = "build/views/apolda_sic_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/apolda_sic_func_ff.lib"
+built = "build/views/apolda_sic_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/apolda_sic_shift_ss.lib"
+built = "build/views/apolda_sic_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/apolda_sic_shift_ff.lib"
+built = "build/views/apolda_sic_shift_ff.lib"

@@ -1,0 +1,53 @@
+# Worst setup and hold slack at each port, on the routed block (flat) or on its timing model in a wrapper (model)
+
+set_thread_count $::env(THREADS)
+set top $::env(VIEW_TOP)
+
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+if {$top eq "flat"} {
+    read_db $::env(FLOW_BUILD_DIR)/final.odb
+    read_spef $::env(VIEW_SPEF)
+} else {
+    foreach lef [list $::env(TECH_LEF) $::env(VIEW_LEF)] {
+        read_lef $lef
+    }
+    read_liberty $::env(VIEW_MODEL)
+    read_verilog $::env(VIEW_WRAPPER)
+    link_design apolda_sic_wrapper
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+foreach clock {core_clk pclk} {
+    puts "$top: mean arrival of $clock at the registers [format %.1f [mean_clock_arrival $clock]] ps"
+}
+
+# Inputs start paths and outputs end them. Ports held by case analysis have none and are left out.
+proc worst_slack {port delay} {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    tee -variable text -quiet [list report_checks $side $port -path_delay $delay -format slack_only \
+        -group_path_count 1 -digits 2]
+    set worst ""
+    # one line a path group, whose name may hold a space (path delay)
+    foreach {line slack} [regexp -all -inline -line {^\S.*?\s+(-?[0-9.]+)$} $text] {
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set rows {}
+set names [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]
+foreach name [lsort -dictionary $names] {
+    foreach {delay check} {max setup min hold} {
+        set slack [worst_slack [get_ports $name] $delay]
+        if {$slack ne ""} { lappend rows "$name,$check,$slack" }
+    }
+}
+set out [open $::env(VIEW_SLACKS) w]
+puts $out "port,check,slack_ps"
+puts $out [join $rows \n]
+close $out
+puts "$top: [llength $rows] port slacks written to $::env(VIEW_SLACKS)"

@@ -1,0 +1,56 @@
+# Timing model of apolda_sic in one mode at one corner, from the final database with extracted wires
+
+set_thread_count $::env(THREADS)
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set spef $::env(VIEW_SPEF)
+
+# One corner's views only. With both corners loaded, a fast model gets the slow clock-to-output
+# delays, which hides hold misses at the top.
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(FLOW_BUILD_DIR)/final.odb
+
+# parasitics
+# The platform has one set of RC rules, so both corners get the same extraction.
+if {$::env(VIEW_EXTRACT)} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            error "net [$net getName] has the name of an instance, which a SPEF reader takes for a pin"
+        }
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
+tee -variable annotation -quiet { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+    error "drivers with only part of their net in $spef:\n$annotation"
+}
+
+# constraints, without the port drivers
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# The constraints as the top level reads them, with every budget's reference pin resolved, so
+# that they need nothing that the project's constraints source.
+if {$::env(VIEW_SDC_OUT) ne ""} {
+    write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+}
+
+write_timing_model -library_name apolda_sic_${mode}_${corner} $::env(VIEW_MODEL)
+
+# leakage of the whole block, for the model
+tee -variable power -quiet { report_power -digits 6 }
+if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $power -> leakage]} {
+    error "no total leakage in the power report:\n$power"
+}
+set out [open $::env(VIEW_FIGURES) w]
+puts $out "leakage_w $leakage"
+close $out
+puts "$mode $corner: leakage $leakage W"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
