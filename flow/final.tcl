@@ -19,6 +19,32 @@ write_verilog $build_dir/final.v
 # routed timing
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_clock_plan final
+
+# trunk plan with routed latencies, for the hand-off views. The plan is at SS, so only the
+# slow latency is set against it.
+set plan [open $build_dir/trunk_plan.csv]
+gets $plan
+set rows [list "item,name,x_um,y_um,planned_ss_ps,ss_ps,ff_ps,ss_offset_ps"]
+while {[gets $plan line] >= 0} {
+    lassign [split $line ,] name kind cell x y parent wire latency
+    if {$kind ne "gate"} continue
+    set pin [get_pins $name/CLK]
+    set ss [mean_rise_arrival $pin ss]
+    set ff [mean_rise_arrival $pin ff]
+    lappend rows [format "gate,%s,%s,%s,%.1f,%.1f,%.1f,%+.1f" $name $x $y $latency $ss $ff [expr {$ss - $latency}]]
+}
+close $plan
+foreach scene {ss ff} {
+    set arrivals [lsort -real [lmap pin [core_clock_sinks] {mean_rise_arrival $pin $scene}]]
+    set spread($scene) [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+lappend rows [format "insertion_earliest,core_clk,,,300.0,%.1f,%.1f," [lindex $spread(ss) 0] [lindex $spread(ff) 0]]
+lappend rows [format "insertion_latest,core_clk,,,300.0,%.1f,%.1f," [lindex $spread(ss) 1] [lindex $spread(ff) 1]]
+lappend rows [format "skew,core_clk,,,60.0,%.1f,%.1f," [expr {[lindex $spread(ss) 1] - [lindex $spread(ss) 0]}] \
+    [expr {[lindex $spread(ff) 1] - [lindex $spread(ff) 0]}]]
+set out [open $build_dir/trunk_routed.csv w]
+puts $out [join $rows \n]
+close $out
 set lines {}
 foreach {kind check} {max setup min hold} {
     tee -variable slack -quiet [list report_worst_slack -$kind -digits 1]

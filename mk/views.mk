@@ -16,7 +16,7 @@ VIEW_FILES := $(VIEWS)/apolda_sic.gds $(VIEWS)/apolda_sic.v $(VIEWS)/apolda_sic.
               $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/apolda_sic_$(mode)_$(corner).lib)) \
               $(VIEWS)/$(notdir $(SDC_FUNC)) $(VIEWS)/$(notdir $(SDC_SHIFT)) \
               $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).resolved.sdc) \
-              $(VIEWS)/port_slacks.csv
+              $(VIEWS)/port_slacks.csv $(VIEWS)/trunk_routed.csv
 
 .PHONY: views lef-check lef-check-fails
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(mode)_$(corner).raw.lib $(VIEWS_WORK)/$(mode)_$(corner).figures)) \
@@ -24,7 +24,7 @@ VIEW_FILES := $(VIEWS)/apolda_sic.gds $(VIEWS)/apolda_sic.v $(VIEWS)/apolda_sic.
             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/flat_$(corner).csv $(VIEWS_WORK)/model_$(corner).csv)
 views: $(VIEW_FILES)
 
-VIEWS_INPUTS = $(FLOW)/final.odb $(FLOW)/final.gds $(FLOW)/final.v $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) flow/common.tcl \
+VIEWS_INPUTS = $(FLOW)/final.odb $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/trunk_routed.csv $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) flow/common.tcl \
                flow/views.tcl flow/views_timing.tcl flow/views_slacks.tcl flow/views_lef.py flow/views_liberty.py \
                flow/views_ports.py mk/views.mk tools/tools.mk
 $(VIEWS)/views.sha256: $(FLOW)/final.odb $(FLOW)/final.gds FORCE
@@ -37,6 +37,10 @@ $(VIEWS)/apolda_sic.gds: $(VIEWS)/views.sha256
 
 $(VIEWS)/apolda_sic.v: $(VIEWS)/views.sha256
 	cp $(FLOW)/final.v $@
+
+# gate latencies of the trunk, planned and routed at SS and FF, with insertion and skew
+$(VIEWS)/trunk_routed.csv: $(VIEWS)/views.sha256
+	cp $(FLOW)/trunk_routed.csv $@
 
 $(VIEWS)/%.sdc: constraints/%.sdc $(VIEWS)/views.sha256
 	cp $< $@
