@@ -3,17 +3,17 @@ apolda_sic,bench_cycles_per_sample,4
 apolda_sic,bench_latency_cycles,6
 apolda_sic,bench_solve_cycles,60208
 apolda_sic,bench_taps,20
-apolda_sic,cell_area_um2,8516.53
+apolda_sic,cell_area_um2,8611.6
 apolda_sic,core_area_um2,36741.6
 apolda_sic,die_area_um2,37625.7
 apolda_sic,excepted_endpoints,202
 apolda_sic,exceptions,19
-apolda_sic,hold_slack_ns,0.008126
+apolda_sic,hold_slack_ns,0.005795
 apolda_sic,max_delays_ns,10.941
 apolda_sic,period_ns,0.941
-apolda_sic,power_mw,67.3363
-apolda_sic,setup_slack_ns,0.030919
+apolda_sic,power_mw,67.3588
+apolda_sic,setup_slack_ns,0.033613
 apolda_sic,solve_cycles_at_16_taps,38533.1
 apolda_sic,synth_cells,50241
 apolda_sic,timed_endpoints,34500
-apolda_sic,wire_length_um,319951
+apolda_sic,wire_length_um,319467
