@@ -231,6 +231,40 @@ An abort leaves the taps unchanged and counts ``ABORTS``. A completed solve coun
 the set's 512th beat is accepted to the cycle in which the last tap is written. The
 specification's limit is 45,000 cycles at 16 taps, scaled by ``(TAPS/16)^2``.
 
+Memories
+--------
+
+The snapshot sets and the solver's matrix are held in nine single-port SRAM macros. Each
+macro has its chip enable high only at the clock edges that write it or read a word
+that the block uses, so that it draws access power for real accesses alone. At every
+other edge the chip enable is low, and that includes every edge while the sequencer is
+idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - words x bits
+     - contents
+     - edges with the chip enable high
+   * - set A and set B, each with transmit and receive macros for rows 0 to 255 and
+       for rows 256 to 511 (eight macros)
+     - 256 x 32
+     - ``xs[m]`` or ``rs[m]`` with ``fs[m]``, one row a word
+     - The write of each beat of a fill, in the transmit and receive macros of the half
+       that holds its row. Each read of a row by the solver while it forms ``R`` and
+       ``p``, in both macros of that half of the set being solved.
+   * - matrix
+     - 256 x 64
+     - ``Rs[i][j]`` for ``i <= j`` and ``ps[i]``, one complex entry a word
+     - The write of each entry, ``TAPS(TAPS+3)/2`` in all. One read of each
+       ``Rs[i][i]`` for ``Q[i]``, ``TAPS`` in all, also when the solve aborts. One read
+       an edge during the sweeps, ``TAPS^2`` a sweep.
+
+The transmit and receive macros of one half are enabled together, and the two halves of
+a set are not enabled at the same edge. At 20 taps and 8 sweeps, a solve enables the
+matrix macro for 230 writes and 3,220 reads.
+
 Registers
 ---------
 

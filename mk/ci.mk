@@ -5,7 +5,7 @@
 include tools/eqcheck.mk
 
 CI_DIR   := build/ci
-CI_STEPS := function model cases flow equivalence early floorplan floorplan-fails
+CI_STEPS := function mutant-proof ram-enables model cases flow equivalence early floorplan floorplan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -37,6 +37,13 @@ ci:
 # RTL checks of the sign-off command: lock, design, testbench, mutants and coverage (from RTL freeze on)
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function
+
+# The two mutants that the testbench cannot see, each with its bad-input run
+ci-mutant-proof:
+	$(MAKE) --no-print-directory mutant-proof mutant-proof-fails
+
+ci-ram-enables:
+	$(MAKE) --no-print-directory ram-enables ram-enables-fails
 
 ci-model:
 	$(MAKE) --no-print-directory model-test
