@@ -1,0 +1,748 @@
+Apolda-SIC integration
+======================
+
+The modem carries four instances of Apolda-SIC, one for each receive chain. Every instance is
+the same hard block, the flat top module ``apolda_sic`` routed in ASAP7 and signed off at 941 ps
+at SS (0.63 V, 100 C). It talks to three neighbours. The receive decimation filter of its chain
+sits in the block's notch, the transmit reference and the APB bus come in from the left, and
+the cancelled samples leave at the bottom right towards the rest of the receive chain.
+
+The figures below come from a build of commit ``6b48207`` from a clean checkout, which carries
+the reworked clock trunk. Its whole sign-off run passed (SIGNOFF PASS) with +33.6 ps of setup
+slack at SS and +5.8 ps of hold slack at FF. Each table names the run behind its figures, and a
+later run can replace them in place.
+
+Outline
+-------
+
+The block is an L inside a bounding box of 274.32 by 137.16 um. The notch takes the right half
+of the box over its top 60%. The die in the DEF and the GDS is the whole rectangle, because the
+router's pin checks reject pins on the inner edges of a polygon die. The notch has no rows and
+carries a placement blockage and obstructions on every routing and cut layer from V0 up to Pad,
+and the block has no cell, wire or supply shape in it.
+
+The notch is reserved for the receive decimation filter of the same chain. The receive pins
+face it, and their budget (below) leaves 375 ps outside the block, which only a neighbour at the
+pins can meet. The block's own wires come as close as 0.06 um to the notch's left edge, and the
+filter keeps its usual spacing from both inner edges, as it would from any neighbour.
+
+Coordinates on this page are in um from the lower left corner of the bounding box, with the
+instance in orientation N.
+
+.. list-table:: Outline, flow final stage of commit ``6b48207``
+   :header-rows: 1
+
+   * - part
+     - x (um)
+     - y (um)
+     - area (um2)
+   * - bounding box (the die)
+     - 0 to 274.32
+     - 0 to 137.16
+     - 37,625.7
+   * - notch
+     - 137.16 to 274.32
+     - 54.864 to 137.16
+     - 11,287.7
+   * - bottom leg, full width
+     - 0 to 274.32
+     - 0 to 54.864
+     -
+   * - upper leg, nine SRAMs along its top
+     - 0 to 137.16
+     - 54.864 to 137.16
+     -
+   * - L
+     -
+     -
+     - 26,338
+
+Pins
+----
+
+Every signal pin is on the left edge, the bottom edge or the notch's two inner edges. The top
+edge and the right edge carry none.
+
+.. list-table:: Signal pins, final DEF of the flow final stage of commit ``6b48207``
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+     - neighbour
+   * - ``rx_tdata[11:0]``, ``rx_tvalid``
+     - notch, lower inner edge
+     - M5
+     - x 138.204 to 141.084 (bit 0 first, ``rx_tvalid`` last), y 54.564 to 54.764
+     - receive decimation filter
+   * - ``rx_tdata[23:12]``
+     - notch, left inner edge
+     - M4
+     - y 55.884 to 58.524 (bit 12 first), x 136.86 to 137.06
+     - receive decimation filter
+   * - ``tx_tvalid``, ``tx_tdata[23:0]``
+     - left
+     - M4
+     - y 47.148 to 53.772
+     - transmit reference
+   * - ``pclk``
+     - left
+     - M4
+     - y 2.028
+     - APB bus clock
+   * - ``presetn`` and the APB ports
+     - left
+     - M4
+     - y 14.412 to 26.412
+     - APB bus
+   * - ``out_tvalid``, ``out_tdata[31:0]``, ``out_tuser``
+     - bottom, right fifth
+     - M5
+     - x 219.468 to 222.636
+     - receive chain downstream
+   * - ``core_clk``, ``core_rst_n``, ``scan_clk``
+     - bottom centre
+     - M5
+     - x 134.220, 134.316, 134.412
+     - core clock tree, reset, tester clock
+   * - ``scan_en``
+     - bottom
+     - M5
+     - x 96.012
+     - test controller
+   * - ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - bottom
+     - M5
+     - x 105.612 to 107.148
+     - test controller
+
+The receive pins are 0.024 um wide and 0.2 um long, 0.24 um apart, near the notch's inner
+corner at (137.16, 54.864). They stand 0.1 um inside the L, because the router's checker wants
+the wide-metal spacing between a pin and an obstruction. The filter's wires therefore reach
+0.1 um across the notch edge to land on them. The filter hands over the I part and
+``rx_tvalid`` across the notch's lower edge and the Q part across its left edge, which is where
+its own output pins belong.
+
+The pins on the outer edges are 0.024 um wide, reach 0.084 um into the block and stand on a
+0.096 um pitch. The pin placer put the APB, output and scan pins in no particular bit order, and
+the top level takes each position from the LEF abstract rather than from these ranges.
+
+Orientation
+-----------
+
+The M9 supply straps run vertically on an 8 um pitch for each net, with VDD at x = 3.08 + 8k um
+and VSS at x = 7.08 + 8k um (centres). A flip about the horizontal axis keeps both the strap
+direction and these x positions. A flip about the vertical axis keeps the direction but moves
+VDD to x = 7.24 + 8k and VSS to x = 3.24 + 8k, close to where an instance in N has the other
+net, which matters wherever the top level's grid lines up with the straps. It also puts the
+transmit and APB pins on the right edge. A quarter turn lays the straps across M9's vertical
+direction.
+
+.. list-table:: Orientations of an instance
+   :header-rows: 1
+
+   * - orientation
+     - allowed
+     - effect
+   * - N
+     - yes
+     - as signed off, every neighbour as described above
+   * - FS (mirrored top to bottom)
+     - yes, where the downstream logic and the clock come from above
+     - straps unchanged, transmit and APB still on the left, filter still in the notch. The
+       notch moves to the bottom right, and the output, clock, reset and scan pins move to the
+       top edge.
+   * - FN (mirrored left to right)
+     - no
+     - transmit and APB pins face away from their sources, and VDD and VSS stand where an
+       instance in N has the other net
+   * - S (turned half way)
+     - no
+     - both of the above
+   * - W, E, FW, FE
+     - no
+     - straps run horizontally on M9, and every edge faces the wrong neighbour
+
+FS lets two instances stand back to back, one in N above a shared channel and one in FS below
+it, with both sets of clock and output pins facing the channel.
+
+Supplies
+--------
+
+The block's supply pins are its M9 straps, 0.8 um wide, vertical, VDD and VSS alternating 4 um
+apart, so that each net repeats every 8 um. Signals use M1 to M7. M8 holds nothing but the
+landings of the via stacks from M9 down to the cell rails and to the SRAMs' M4 supply pins.
+
+.. list-table:: M9 supply pins, final DEF of the flow final stage of commit ``6b48207``
+   :header-rows: 1
+
+   * - net
+     - shapes
+     - left edges (um)
+     - y (um)
+   * - VDD
+     - 17
+     - 2.68 to 130.68, every 8
+     - 1.071 to 136.089
+   * - VDD
+     - 1
+     - 132.756, off the 8 um grid, beside the notch
+     - 89.870 to 136.089
+   * - VDD
+     - 17
+     - 138.68 to 266.68, every 8
+     - 1.071 to 54.364, ending 0.5 um below the notch
+   * - VSS
+     - 17
+     - 6.68 to 134.68, every 8
+     - 1.040 to 136.089 (136.120 for the strap at 134.68)
+   * - VSS
+     - 17
+     - 142.68 to 270.68, every 8
+     - 1.040 to 54.364
+
+The top level must connect its own grid to each of these 69 shapes, the short VDD strap
+included. The drop analysis took all of them as ideal supplies, and the grid was sized for a
+feed at least every 30 um along each strap (design plan, section Power grid). The top grid
+should therefore reach each strap at that spacing or closer. In ASAP7 the layer above M9 is the
+horizontal Pad layer, and straps on Pad with V9 cuts onto the block's straps are the natural way
+in. Any drop in the top level's grid adds to the figures below.
+
+.. list-table:: Static drop, whole sign-off run of commit ``6b48207``
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - of 0.7 V
+     - worst at
+     - specification
+     - share of it
+   * - VDD
+     - 5.87 mV
+     - 0.84%
+     - ``u_snapshot_unit.u_set_a_tx_lo.u_macro`` (7.26, 113.28)
+     - 2%
+     - 42%
+   * - VSS
+     - 4.75 mV
+     - 0.68%
+     - ``u_snapshot_unit.u_set_a_rx_lo.u_macro`` (33.98, 112.90)
+     - 2%
+     - 34%
+
+The analysis is static, at TT (0.7 V), with the power of the workload given under Power below.
+It carries the SRAMs at 3.0 mW each on top of their Liberty tables, which is the figure in the
+sign-off limits (``power.macro_mw``) for both SRAM types. The 2% per rail is the block's own
+limit from the specification. The project's documents do not state the chip's total drop
+budget, so the share of it that one instance, or four, would take cannot be given here.
+
+Clocks
+------
+
+``core_clk`` enters at the bottom centre and runs through the root clock mux onto a planned
+trunk on M6 and M7, with four regional clock gates on it. ``pclk`` enters at the lower left and
+has its own small tree at the left edge. ``scan_clk`` enters beside ``core_clk`` and reaches both
+roots through their clock muxes when ``scan_mode`` is 1.
+
+.. list-table:: Clock pins and insertion delay
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - SS
+     - FF
+     - run, commit
+   * - ``core_clk``
+     - bottom, x 134.220, M5
+     - 941 ps
+     - 308.3 to 346.6 ps over 8,282 sinks, skew 38.3 ps
+     - 180.1 to 202.5 ps, skew 22.3 ps
+     - flow final stage, ``6b48207``
+   * - ``core_clk``
+     -
+     -
+     - 309.3 to 346.8 ps over 8,282 sinks, skew 37.5 ps
+     - 180.8 to 203.9 ps, skew 23.1 ps
+     - project clock check, ``6b48207``
+   * - ``core_clk``, mean at the registers
+     -
+     -
+     - 333.1 ps
+     - 196.0 ps
+     - whole sign-off run, ``6b48207``
+   * - ``pclk``, mean at the registers
+     - left, y 2.028, M4
+     - 10 ns
+     - 330.1 ps
+     - 196.2 ps
+     - whole sign-off run, ``6b48207``
+   * - ``scan_clk``, mean at the registers
+     - bottom, x 134.412, M5
+     - 10 ns
+     - 338.3 ps
+     - 199.3 ps
+     - whole sign-off run, ``6b48207``
+
+The project clock check extracts the wires again and reports nominal arrivals, where the final
+stage reports arrivals midway between early and late. Its latest sink at SS
+(``u_snapshot_unit.b_tx_low_word[4]``) is 3.2 ps under the 350 ps insertion budget of the
+design plan (section Clock trunk).
+
+All four instances come from one layout and have the same insertion. The top level balances
+its tree to the four ``core_clk`` pins and takes the block's mean arrival as the latency of the
+block's registers, because the port budgets count from that mean. In the same sign-off run
+every ``core_clk`` port register was within 3.2 ps of the mean at SS (limit 47 ps) and every
+``pclk`` port register within 0.7 ps.
+
+The regional gates need nothing from the top level. Each gate's enable comes from a flop in
+``clock_sequencer`` placed 3 um from it, ORed with the synchronized core reset so that every
+gated region is clocked through reset. The gates' test enables are driven by ``scan_en``.
+
+.. list-table:: Regional clock gates, latency at the gate's clock pin at SS, flow final stage of commit ``6b48207``
+   :header-rows: 1
+
+   * - gate
+     - region
+     - position (um)
+     - planned
+     - routed
+     - off the plan
+   * - ``u_gate_lms``
+     - ``lms_update``
+     - 141.16, 27.54
+     - 180.5 ps
+     - 171.0 ps
+     - -9.5 ps
+   * - ``u_gate_set_a``
+     - snapshot set A, four SRAMs
+     - 27.76, 86.13
+     - 183.7 ps
+     - 189.6 ps
+     - +5.9 ps
+   * - ``u_gate_set_b``
+     - snapshot set B, four SRAMs
+     - 81.22, 86.13
+     - 179.7 ps
+     - 185.7 ps
+     - +6.0 ps
+   * - ``u_gate_solver``
+     - ``reacq_solver`` and the matrix SRAM
+     - 120.31, 86.13
+     - 180.8 ps
+     - 178.6 ps
+     - -2.2 ps
+
+The limit is 25 ps off the plan. The project clock check of the same build puts the gates at
+-11.3, +7.0, +6.0 and -2.6 ps off the plan, in the order of the table. The solver gate opens
+for every solve (60,208 cycles at 20 taps in the workload of the whole sign-off run) and the
+set gates for every fill, and the block's current steps up when they open. Only the static drop
+has been analysed.
+
+Port timing
+-----------
+
+The budgets are set for setup at SS, and the same input and output delays hold at TT and FF.
+They count from the mean clock arrival at the block's registers, not from the clock pin
+(design review, R10). The minimum of 0 on each port assumes that the top-level registers on the
+other side are clocked at that mean arrival, as balanced clocking gives. The port registers of ``rx_*``,
+``tx_*`` and ``out_*`` are fixed within 4 um of their pins. Every input was timed as driven by a
+``BUFx2_ASAP7_75t_R`` and every output as loading 3 fF, in both modes, clocks included. A
+top-level driver or load far from these changes the slack and should be timed with the views.
+
+.. list-table:: Port budgets in mode ``func``, from the functional constraints and the design plan (section Timing budgets)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside the block, max / min
+     - inside the block at SS
+     - routed slack, SS setup / FF hold
+   * - receive samples
+     - ``rx_tvalid``, ``rx_tdata``
+     - ``core_clk``
+     - input 375 / 0 ps
+     - 941 - 375 - 30 = 536 ps
+     - +297.0 / +16.9 ps
+   * - transmit reference
+     - ``tx_tvalid``, ``tx_tdata``
+     - ``core_clk``
+     - input 470 / 0 ps
+     - 941 - 470 - 30 = 441 ps
+     - +205.9 / +20.3 ps
+   * - cancelled samples
+     - ``out_tvalid``, ``out_tdata``, ``out_tuser``
+     - ``core_clk``
+     - output 425 / 0 ps
+     - 941 - 425 - 30 = 486 ps
+     - +312.1 / +47.1 ps
+   * - APB requests
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``
+     - ``pclk``
+     - input 4,000 / 0 ps
+     - 10,000 - 4,000 - 300 = 5,700 ps
+     - +5,116.5 / +16.5 ps
+   * - APB responses
+     - ``pready``, ``prdata``, ``pslverr``
+     - ``pclk``
+     - output 4,000 / 0 ps
+     - 5,700 ps
+     - +5,456.1 / +72.7 ps
+   * - core reset
+     - ``core_rst_n``
+     - none
+     - ``set_max_delay`` 941 ps to its synchronizers, no hold check
+     -
+     - +924.0 ps, setup only
+   * - APB reset
+     - ``presetn``
+     - none
+     - ``set_max_delay`` 10 ns to its synchronizers, no hold check
+     -
+     - +9,982.3 ps, setup only
+
+The routed slack is the worst over the interface's ports of the flat routed block, from
+``make views`` of the clean build of ``6b48207`` (``port_slacks.csv``, see Hand-off views).
+``pprot`` drives no logic in the block and has no slack. The sign-off report gives no list by
+port, only the worst cases below. It resolves the budgets to other reference registers than
+``make views`` does, and where both report the same port they differ by up to 14 ps
+(``out_tdata[9]`` setup at SS is +326.3 ps in the sign-off and +312.1 ps in the views). In
+mode ``shift`` every data port has 2,000 / 0 ps against ``scan_clk`` (see Scan).
+
+.. list-table:: Port checks in the whole sign-off run of commit ``6b48207``
+   :header-rows: 1
+
+   * - check
+     - mode, corner
+     - worst
+     - at
+   * - output setup
+     - ``func``, SS
+     - +326.3 ps
+     - ``out_tdata[9]``
+   * - output hold
+     - ``func``, SS
+     - +109.2 ps
+     - ``out_tdata[8]``
+   * - output hold
+     - ``func``, FF
+     - +53.7 ps
+     - ``out_tdata[8]``
+   * - setup, worst path of the corner
+     - ``func``, TT and FF
+     - +284.4 and +320.0 ps
+     - from ``tx_tvalid``
+   * - output setup
+     - ``shift``, SS
+     - +7,439 ps
+     - ``scan_out[3]``
+   * - output hold
+     - ``shift``, FF
+     - +47.3 ps
+     - ``prdata[9]``
+   * - recovery
+     - ``func``, SS
+     - +924.3 ps
+     - from ``core_rst_n``
+
+The Liberty model timed alone in a wrapper, under the functional constraints as written, gives
+very different port slacks from the flat block. The table gives the model's slack minus the
+flat slack in the same ``make views`` run of ``6b48207``, rounded to 1 ps. Within a row the
+ports agree to 1 ps except where a range is given (``port_slacks.txt`` lists every port that
+differs by more than 5 ps).
+
+.. list-table:: Model slack minus flat slack, ``make views`` of the clean build of ``6b48207``
+   :header-rows: 1
+
+   * - ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``rx_*``, ``tx_*``
+     - +362 ps
+     - -304 ps
+     - +212 ps
+     - -180 ps
+   * - APB requests
+     - +361 ps
+     - -302 ps
+     - +214 ps
+     - -179 ps
+   * - ``out_*``
+     - -350 ps
+     - +316 ps
+     - -205 ps
+     - +187 ps
+   * - APB responses
+     - -353 ps
+     - +311 ps
+     - -213 to -209 ps
+     - +181 to +184 ps
+   * - ``core_rst_n``, ``presetn``
+     - +296, +300 ps
+     -
+     - +174, +178 ps
+     -
+
+Three causes were found. The flat run hangs each port budget on a register near the mean clock
+arrival (the budget's reference pin), so the budget starts at that register's clock latency,
+early for hold and late for setup. The wrapper has no registers and starts the budgets at the
+ideal clock edge at the port, while the model carries the clock latency inside its arcs. On
+the views of ``c4be48a`` this accounted for the input differences to within about 1 ps. The run
+of ``6b48207`` does not report the reference register's own latency. On outputs the flat run
+also credits clock reconvergence pessimism on the clock path that the launching register shares
+with the reference register, which the model cannot do. The resets are timed by
+``set_max_delay -ignore_clock_latency``, which drops the synchronizer's clock latency in the
+flat run, while the model has folded that latency into its setup arc.
+
+The top level must therefore time the model with budgets counted from the block's clock pin
+plus the block's insertion delay (the mean arrivals under Clocks), not under the block's own
+constraints unchanged. Timed alone under the functional constraints as written, the model
+reports misses that the block does not have. Every data input fails hold, by up to 256 ps at
+SS, and the ``out_*`` ports fail setup at SS by up to 38 ps (``out_tdata[9]``).
+
+None of the streams has a ``tready``. The downstream logic must take every cycle in which
+``out_tvalid`` is 1, and the block drops, and counts in ``DROPS``, any beat that arrives within
+the frame of the one before.
+
+Resets
+------
+
+``core_rst_n`` and ``presetn`` are active low and asynchronous. Each is asserted into the block
+at once and released through a two-stage reset synchronizer in its own domain. Each is also
+caught by a synchronizer in the other domain, so a pulse of any length, even one shorter than a
+``pclk`` period, reaches both sides of the settings crossing (design review, S1). The logic
+takes the synchronized reset synchronously, because ASAP7 scan flops have no asynchronous
+reset. The clocks must therefore run for a reset to take effect, and a reset applied with a
+clock stopped completes on the first edges after the clock restarts. The top level does not
+need to synchronize either reset.
+
+After release, the core takes a beat offered in the cycle after the second ``core_clk`` edge
+following the rise of ``core_rst_n``, and an APB access whose setup cycle follows the second
+``pclk`` edge after ``presetn`` rises completes normally.
+
+A reset of one domain alone always ends in the same state, whatever writes came before (the
+interface specification, section Resets, gives the full table).
+
+- ``core_rst_n`` alone returns the taps, history, counters and settings of the core to their
+  reset values and abandons any fill or solve. The register file keeps its image and sends it
+  again, without ``SOLVE``, once the core is out of reset. Until two ``pclk`` edges after
+  ``core_rst_n`` rises, writes to ``CTRL``, ``GUARD``, ``STEP`` and ``SWEEPS`` complete with
+  ``pslverr`` and change nothing.
+- ``presetn`` alone leaves the core running on its taps, history and sequencer. When
+  ``presetn`` rises the register file sends its reset image, so the core's settings return to
+  their reset values too (design review, S2). Note that this turns ``LMS_EN`` off in a running
+  canceller, and a bus reset of one instance should be followed by writing its settings again.
+
+No port accepts a transfer while the logic behind it is in reset. We checked this in the RTL.
+The valid registers of ``rx_*`` and ``tx_*`` are held at 0 by the core reset, and no beat is
+accepted or counted. ``pready`` is held at 0 while the register file is in reset. An APB access
+then waits rather than completes, and the bus must not address an instance whose ``presetn``
+is held low for long. Writes to the core's registers are refused with ``pslverr`` while the
+core reset, as ``pclk`` sees it, is active, and the settings only reach the core once both
+sides of the crossing are out of reset.
+
+Scan
+----
+
+The block has eight scan chains of SDFH flops, stitched by location, each within one clock
+domain, so no chain needs a lockup latch. The 20 synchronizer flops, 8 for the resets and 12 for
+the settings and status handshakes, are not in any chain. ``scan_out[n]`` is ``scan_mode`` ANDed
+with the QN of the last flop of chain ``n``. SDFH has only QN and every flop inverts, so a chain
+whose parity is 1 delivers the pattern inverted.
+
+.. list-table:: Scan chains, chain file of the flow of commit ``6b48207``
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - domain in ``func``
+     - parity at ``scan_out``
+   * - 0
+     - 1,181
+     - ``core_clk``
+     - 1
+   * - 1 to 6
+     - 1,180 each
+     - ``core_clk``
+     - 0
+   * - 7
+     - 139
+     - ``pclk``
+     - 1
+
+The project's scan shift check passed on the final netlist of the same build, with 256 bits
+through each chain at 100 MHz.
+
+``scan_mode`` and ``scan_en`` are static in each mode, and neither is timed.
+
+.. list-table:: Driving the test ports
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+     - resets
+   * - functional
+     - 0
+     - 0
+     - ``core_clk`` and ``pclk`` run, ``scan_clk`` held at 0
+     - as needed
+   * - scan shift
+     - 1
+     - 1
+     - ``scan_clk`` at up to 100 MHz, ``core_clk`` and ``pclk`` held at 0
+     - both held high
+
+The shift constraints give ``scan_clk`` a 10 ns period with 300 ps of setup uncertainty, and every
+data input and output 2,000 / 0 ps against the mean arrival of ``scan_clk``. In functional mode
+``scan_in`` reaches only deselected scan inputs and is held at 0 in the constraints. It can be
+tied low.
+
+Both clock muxes are plain muxes, not glitch-free ones. To avoid a runt pulse on a clock root,
+``scan_mode`` must change only while ``core_clk``, ``pclk`` and ``scan_clk`` are all low. A shift
+leaves pattern data in every flop, so both resets are applied before the block goes back to
+functional use.
+
+Only the functional and shift modes are constrained. Capture (``scan_mode`` at 1, ``scan_en`` at
+0) has no constraints and was not timed, and the equivalence checks compared the netlists with
+``scan_en`` at 0 only. In capture one clock drives both domains, so the paths between them, which
+the functional constraints leave without a hold check, become ordinary hold paths. Capture needs
+its own timing before patterns are run at speed.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views into ``build/views/`` from the database of the final
+stage. They are as current as the last ``make final``.
+
+.. list-table:: Views built by ``make views``
+   :header-rows: 1
+
+   * - view
+     - contents
+     - corners and modes
+   * - GDS, ``apolda_sic.gds``
+     - the routed layout merged with the kit's cell layouts. The SRAMs have no layout in the
+       kit and appear as their LEF pins only.
+     -
+   * - LEF abstract, ``apolda_sic.lef``
+     - the L outline with the notch left free, the signal pins, the M9 supply straps as pins,
+       and obstructions over the L
+     -
+   * - Liberty timing models, ``apolda_sic_func_ss.lib`` and the like
+     - one model for each mode and corner, from propagated clocks on the extracted wires,
+       without the block's assumed input drivers, so that the top level's own drivers are
+       timed into them
+     - ``func`` and ``shift``, each at SS and at FF
+   * - netlist, ``apolda_sic.v``
+     - the routed netlist in Verilog, scan chains stitched
+     -
+   * - SPEF, ``apolda_sic_ss.spef`` and ``apolda_sic_ff.spef``
+     - extracted parasitics of the routed block
+     - slow and fast
+   * - SDC, ``apolda_sic.func.sdc`` and ``apolda_sic.shift.sdc``
+     - the block's constraints as written. They source the sign-off command's budget helper,
+       which hangs each port budget on the register nearest the mean clock arrival.
+     - ``func`` and ``shift``
+   * - SDC, ``apolda_sic.func.resolved.sdc`` and ``apolda_sic.shift.resolved.sdc``
+     - the same constraints as the timer holds them on the routed block, with every budget's
+       reference pin resolved, and without the port drivers, as the models take them. They
+       need no other file.
+     - ``func`` and ``shift``
+   * - trunk plan CSV, ``trunk_routed.csv``
+     - each gate's planned position and latency, its routed latency at SS and at FF and the
+       difference, and the insertion delay and skew across ``core_clk`` at both corners
+     - SS and FF
+   * - ``port_slacks.csv``
+     - worst setup and hold slack of every port, on the routed block and on its timing model
+       in a wrapper, side by side
+     - ``func``, at SS and at FF
+
+The kit has one set of RC rules, so the slow and fast SPEF carry the same wires (47.50 pF of
+wire capacitance in both, whole sign-off run of ``6b48207``). The block's die is a rectangle
+while the block itself is an L, and the abstract has to show the notch as free space that the
+filter can use.
+
+LEF 5.8 describes a rectilinear block by shapes on an OVERLAP layer, but the ASAP7 technology
+LEF defines none (its definition is commented out), and an ``OBS`` on ``OVERLAP`` in the block
+LEF names a layer that does not exist, which OpenROAD's LEF reader rejects. The abstract
+therefore keeps the bounding box as its ``SIZE`` and describes the L by obstructions alone.
+On every layer the block uses (M1 to M9 and the implant layers), two rectangles cover the bottom
+leg, (0, 0) to (274.32, 54.864), and the upper leg, (0, 54.864) to (137.16, 137.16). Nothing
+covers the notch. Each signal pin has a window in the obstruction of its layer, from the pin
+to the nearest edge of the L and 0.096 um to either side, so that the receive pins are reached
+from the notch. A router sees the notch as free. A placer judges a block by its ``SIZE``, so
+OpenROAD's ``check_placement`` reports a cell in the notch as overlapping the block. To place
+the filter's cells in the notch, add an ``OVERLAP`` layer to a run-time copy of the technology
+LEF and an ``OBS LAYER OVERLAP`` with the same two rectangles to a copy of this LEF. With that,
+OpenROAD's detailed placer accepted a cell in the notch and refused one in the L, in one trial
+on an earlier version of the abstract, before the pin windows were added.
+
+``make lef-check`` reads the LEF back under a small top with rows over the whole bounding box.
+It finds the notch free of obstructions, places a buffer at points over the notch (all legal)
+and over the L (all caught), and routes a buffer in the notch to ``rx_tvalid`` with no
+violation. ``make lef-check-fails`` runs it on three broken copies of the LEF, and it fails on
+each. Routing to the left-edge pins (transmit and APB) was not tried, and the abstract carries
+no antenna data.
+
+Power
+-----
+
+At the workload's activity (the testbench run ``test=workload``, 66.7 us at 941 ps) in mode
+``func`` at TT, the block draws 67.4 mW. Four instances at this activity draw about 269 mW.
+The SRAM share is an estimate. Their Liberty tables give 13.4 mW, and the sign-off adds the
+3.0 mW for each SRAM that the limits state in ``power.macro_mw``, 27.0 mW for the nine.
+
+.. list-table:: Power at the workload, mode ``func``, TT, whole sign-off run of commit ``6b48207``
+   :header-rows: 1
+
+   * - part
+     - mW
+     - basis
+   * - clock network
+     - 4.5
+     - Liberty tables, workload activity
+   * - flops
+     - 12.7
+     - Liberty tables, workload activity
+   * - combinational cells
+     - 9.8
+     - Liberty tables, workload activity
+   * - SRAMs, from their Liberty tables
+     - 13.4
+     - typical view only, estimate
+   * - SRAMs, 3.0 mW each added
+     - 27.0
+     - assumption in the sign-off limits, estimate
+   * - total, leakage of 1.2 mW included
+     - 67.4
+     - macros 40.4 mW
+
+In the workload set A and the matrix SRAM come to about 5.6 mW each, and set B's four SRAMs,
+which stay idle, to 3.1 mW each (the sign-off's power by instance, with the 3.0 mW added). A
+workload that fills set B as well moves power and drop between the two sets.
+
+What the figures rest on
+------------------------
+
+- The SRAMs are black boxes with typical timing views only. Paths through them are timed with
+  that view at every corner and twice the cell derate. They are estimates, as are the SRAMs'
+  power and the drop that follows from it.
+- The activity comes from a simulation without cell delays, which leaves glitch power out.
+- The drop is static, at TT, with the M9 supply shapes taken as ideal supplies.
+- The DRC deck ran on 79 of the die's 392 windows, and the other windows were not checked.
+  42,430 markers lie in 16 rules that the kit's own cells also break, and are not judged
+  (whole sign-off run of ``6b48207``).
+- ASAP7 has no LVS deck. The sign-off traced metal and vias to the cells' pins and extracted no
+  devices.
+- The worst hold slack is +5.8 ps at FF in both modes, on the scan path from
+  ``u_cancel_filter.u_lms_update.delta_low[11]`` to ``u_cancel_filter.hold[2][0][12]/SI``
+  (whole sign-off run of ``6b48207``). The latest ``core_clk`` sink is 3.2 ps under the 350 ps
+  insertion budget (346.8 ps at SS), and the gates are within about 11 ps of the plan, against a
+  limit of 25 ps (project clock check of ``6b48207``). An ECO inside the block therefore has
+  little room on hold and on insertion delay.
