@@ -663,6 +663,13 @@ stage. They are as current as the last ``make final``.
        in a wrapper, side by side
      - ``func``, at SS and at FF
 
+Scan shift has models of its own, because each mode holds constant the pins that the other
+times: ``func`` ties ``scan_mode`` and ``scan_en`` low, and ``shift`` holds ``core_clk`` and
+``pclk`` low. Every library names its cell ``apolda_sic``, so a session loads the library of
+one mode. The models give the L's 26,338 um2 as the area and the whole block's leakage at
+their corner, 1.79 mW at SS and 1.20 mW at FF (``make views`` of the clean build of
+``6b48207``).
+
 The kit has one set of RC rules, so the slow and fast SPEF carry the same wires (47.50 pF of
 wire capacitance in both, whole sign-off run of ``6b48207``). The block's die is a rectangle
 while the block itself is an L, and the abstract has to show the notch as free space that the

@@ -214,11 +214,13 @@ when it reopens.
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``737ef86`` on, with the outline it sets: die 274.32 um by
-137.16 um, the L's area 26,338 um2, utilization over the L 53.1% at the floorplan with
-halos (43.8% without). The floorplan derives the height from the synthesized cell area, so
-a later change of the RTL moves the outline; such a change needs a reason from a report, a
-review finding or a failing test, and is written down with it.
+The RTL is frozen from commit ``737ef86`` on, with the outline it set: die 274.32 um by
+137.16 um, the L's area 26,338 um2. The Makefile pins that height (``DIE_HEIGHT``), so a
+later netlist change no longer moves the outline, and the limits hold the die area between
+37,625 and 37,626 um2. The sizing below from the synthesized cell area is still printed at
+every floorplan beside the pinned height (136.99 um derived, 137.16 um on the row grid, and
+52.9% over the L with halos at the floorplan of ``6b48207``). A change of the RTL needs a
+reason from a report, a review finding or a failing test, and is written down with it.
 
 Floorplan
 ---------

@@ -90,3 +90,53 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,517 um2, 56,306 cells
      - `routed <signoff_routed.rst>`_
+   * - ``make signoff`` from a clean checkout, outline pinned
+     - ``c4be48a``
+     - GDS, SIGNOFF PASS, project checks PASS
+     - +30.9
+     - 0
+     - +8.1
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,517 um2, 56,306 cells
+     - `clean checkout <signoff_clean.rst>`_
+   * - clock trunk trials, flow final stage only
+     - ``c4be48a`` to ``8309c18``
+     - GDS
+     - +24.9 to +29.0
+     - 0
+     - +2.2 to +12.0
+     - 0
+     - router 0
+     - n/a
+     - `trunk latency <trunk_latency.rst>`_
+   * - trunk rework, ECO stage, views, whole sign-off run on the staged layout
+     - ``8309c18``
+     - GDS, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,612 um2, 57,399 cells
+     - `clean checkout <signoff_clean.rst>`_
+   * - ``make signoff`` from a clean checkout
+     - ``6b48207``
+     - GDS, SIGNOFF PASS, project checks PASS
+     - +33.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,612 um2, 57,399 cells
+     - `clean checkout <signoff_clean.rst>`_
+   * - release 1.0: ``make signoff`` from a clean checkout, then the release run
+     - ``8512620``
+     - GDS, SIGNOFF PASS, release run SIGNOFF PASS, project checks PASS
+     - +33.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,612 um2, 57,399 cells
+     - `clean checkout <signoff_clean.rst>`_

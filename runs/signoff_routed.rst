@@ -47,8 +47,10 @@ What the run does not show
   markers lie in 16 rules that the command does not judge because the kit's own cells
   break them too.
 - The SRAMs are black boxes taken as their LEF pins: the kit ships no layout for them. Their
-  timing views are typical only (paths through them are estimates), and their power comes
-  from Liberty only, so the drop is an estimate too.
+  timing views are typical only (paths through them are estimates). Their power is what the
+  Liberty tables give (13.4 mW for the nine at the workload) plus the specification's 3 mW
+  for each macro that the configuration adds (27.0 mW), 40.4 mW in all, so the power and the
+  drop are estimates too.
 - ASAP7 has no LVS deck: metal and vias were traced to the cells' pins, and no device was
   extracted.
 - Activity for power comes from a run without cell delays, so glitch power is left out.

@@ -1,0 +1,169 @@
+Sign-off from a clean checkout and release 1.0
+==============================================
+
+Each run below is ``make signoff`` in a fresh clone with an empty build folder: synthesis,
+every layout stage to GDS, the hand-off views, the whole sign-off run
+(``signoff run signoff/apolda_sic.toml -j 12``, both modes at SS, TT and FF) and then the
+project's own checks (``make checks floorplan-check lef-check``). Thread counts are pinned
+in the Makefile (4 for synthesis and the light stages, 8 for placement, tree and routing, 12
+for the sign-off command).
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - what changed
+     - wall time
+     - verdict
+     - setup / hold (ps)
+     - project checks
+   * - ``c4be48a``
+     - outline pinned in the Makefile, die-area goal in the limits
+     - 17 min 37 s
+     - SIGNOFF PASS, 28 passed
+     - +30.9 / +8.1
+     - all PASS
+   * - ``6b48207``
+     - trunk rework, ECO stage, hand-off views
+     - 20 min 16 s
+     - SIGNOFF PASS, 29 passed
+     - +33.6 / +5.8
+     - all PASS
+   * - ``8512620`` (release 1.0)
+     - mutant proof and SRAM enable checks, integration notes
+     - 18 min 55 s
+     - SIGNOFF PASS, 29 passed
+     - +33.6 / +5.8
+     - all PASS
+
+Repeatability
+-------------
+
+The clean rebuild of ``c4be48a`` gave exactly the figures of the staged run of ``737ef86``,
+whose stages had been rerun from the power grid on: the record check passed on all 20
+figures, and ``runs/signoff.csv`` was left unchanged. The flow final stage matched too
+(setup +25.7 ps, hold +8.0 ps, the same gate latencies). So no stage depended on anything
+outside the checkout, and the pinned thread counts made the runs repeat. The pinned die
+height gives the same outline as the derived one (the sizing now reads 136.99 um, which the
+row grid rounds to 137.16 um).
+
+The clean rebuild of ``6b48207`` repeated the staged run of the same flow (``8309c18`` with
+its later final-stage report) figure for figure, and the committed LEF and Liberty views
+equalled the built ones. The release build of ``8512620`` repeated it again.
+
+Margins
+-------
+
+Worst hold
+  +5.8 ps at FF, in both modes, from ``u_cancel_filter.u_lms_update.delta_low[11]`` to the
+  scan input of ``u_cancel_filter.hold[2][0][12]``, a path of scan chain stitching. The hold
+  repair aims at 10 ps (15 ps at global route), and detailed routing took the rest, so it is
+  not left there on purpose. The ECO stage repairs only failing checks, and none failed. On
+  ``c4be48a`` the worst hold was +8.1 ps at FF in both modes, from
+  ``u_reacq_solver.set_rd_addr[2]`` to the address input of the set B receive macro: the
+  solver gate, 20 ps early, launched it, and the SRAM's typical view asks 50 ps of hold.
+
+Clock skew figure of the command
+  The command's ``clock_skew_ns`` is the widest spread of clock arrivals over its modes,
+  corners and clocks. On ``c4be48a`` it was 93.6 ps: ``scan_clk`` in ``shift`` at SS, from
+  ``u_config_sync.u_core_reset_pclk.stage1`` (pclk domain, 250.8 ps) to
+  ``u_cancel_filter.group_lane[0].u_multiplier.im_high[9]`` (344.4 ps). In ``shift``
+  scan_clk drives both roots, and the pclk tree is balanced from its own pin. Across
+  ``core_clk`` alone in ``func`` the same run read 26.3 ps over the registers, and the
+  project's check 32.2 ps with the macros. On the release layout the figure is 67.8 ps,
+  again ``scan_clk`` in ``shift`` at SS (285.0 to 352.8 ps). Shift hold is met across it:
+  +30.1 ps at SS, +14.7 ps at TT and +5.8 ps at FF.
+
+Gate latency
+  The solver gate's cause and fix are in `trunk_latency.rst <trunk_latency.rst>`_. The
+  project's clock check reads the gates at -11.3, +7.0, +6.0 and -2.6 ps from the plan.
+
+CI time
+  ``.ci/run`` on a clean clone of ``6b48207`` took 6 min 34 s (8 steps). On a clean clone of ``8512620`` it took 10 min 1 s for its 10 steps: the sign-off
+  function checks 161 s, the SRAM enable checks 129 s, the early run 122 s, the mutant proof
+  109 s, the equivalence 24 s and the flow to detailed placement 39 s.
+
+Release run
+-----------
+
+``signoff run signoff/apolda_sic.toml -j 12 --release --out build/signoff-release`` on the
+build of ``8512620``, after ``make signoff``, took 15 min 33 s and gave SIGNOFF PASS with no
+item open. Lock is not applicable there, since the locked limits are found only beside the
+project's own checkout; CI's function step compares them.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  grid         7 of 7 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  crossings    8 of 8 items passed, 132 s
+    PASS  lvs          7 of 7 items passed, 150 s
+    PASS  electrical   13 of 13 items passed, 176 s
+    PASS  parasitics   3 of 3 items passed, 178 s
+    PASS  slack        42 of 42 items passed, 178 s
+    PASS  corners      11 of 11 items passed, 178 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  macros       11 of 11 items passed, 380 s
+    PASS  bench        17 of 17 items passed, 486 s
+    PASS  routing      6 of 6 items passed, 504 s
+    PASS  constrained  19 of 19 items passed, 614 s
+    PASS  clocks       13 of 13 items passed, 614 s
+    PASS  sdc          22 of 22 items passed, 614 s
+    PASS  exceptions   3 of 3 items passed, 614 s
+    PASS  gatesim      24 of 24 items passed, 616 s
+    PASS  power        5 of 5 items passed, 630 s
+    PASS  drc          3 of 3 items passed, 677 s
+    PASS  ir           2 of 2 items passed, 712 s
+    PASS  mutants      2 of 2 items passed, 748 s
+    PASS  rtl          7 of 7 items passed, 924 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS apolda_sic: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Excerpts of the sign-off report of ``8512620``
+----------------------------------------------
+
+::
+
+    slack    setup/func/SS              0.033613 ns (at least 0), u_cancel_filter.u_lms_update.x_low[2]$_DFF_P_/QN to u_cancel_filter.u_lms_update.u_multiplier_
+    slack    hold/func/FF               0.005795 ns (at least 0), u_cancel_filter.u_lms_update.delta_low[11]$_DFF_P_/QN to u_cancel_filter.hold[2][0][12]$_SDFFE
+    slack    hold/shift/FF              0.005795 ns (at least 0), u_cancel_filter.u_lms_update.delta_low[11]$_DFF_P_/QN to u_cancel_filter.hold[2][0][12]$_SDFFE
+    slack    hold/shift/SS              0.030098 ns (at least 0), scan_in[7] to u_config_sync.settings_word[1]$_DFFE_PP_/SI
+    slack    output_hold/func/FF        0.05369 ns (at least 0), u_cancel_filter.out_tdata[8]$_SDFFE_PP0P_/QN to out_tdata[8]
+    ir       drop/VDD                   0.83857 % (at most 2), 5.87 mV at u_snapshot_unit.u_set_a_tx_lo.u_macro (7.26, 113.28)
+    ir       drop/VSS                   0.67829 % (at most 2), 4.75 mV at u_snapshot_unit.u_set_a_rx_lo.u_macro (33.98, 112.896)
+    drc      deck                       ran 258 rules; markers in build/signoff/apolda_sic/drc/violations.txt
+    clocks   port_skew/func/SS/core_clk 0.0031766 ns (at most 0.04705), u_stream_input.rx_data_q[9]$_DFF_P_/CLK at 0.33, mean 0.3331; 0 of 84 port registers ove
+    clocks   slew/func/TT               31.726 ps (at most 60), u_reacq_solver.u_file[8][1]$_DFFE_PP_/CLK; 0 of 8420 pins over
+    lvs      opens                      0 of 63470 nets open
+    coverage lines                      100 % (at least 90), 1030 of 1030 covered
+    coverage branches                   98.753 % (at least 90), 396 of 401 covered
+    mutants  all                        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants  control                    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    power    total                      67.36 mW on the run test=workload, mode func, corner TT
+    rebuilt  views/apolda_sic.lef       equals build/views/apolda_sic.lef
+    goals    die_area_um2/max           37626 (at most 37626)
+
+What the figures rest on
+------------------------
+
+- The DRC deck ran on 79 of the die's 392 windows; the others were not checked.
+- The SRAMs are black boxes with typical timing views. Their power is the Liberty tables'
+  13.4 mW plus the specification's 3 mW for each of the nine, so the power and the drop are
+  estimates.
+- ASAP7 has no LVS deck: metal and vias were traced to the cells' pins, and no device was
+  extracted.
+- The rtl check proved 7,108 of 8,423 registers' next states equal to the RTL and compared
+  the rest over 64 random runs of 20,000 cycles with no difference. The equivalence job of
+  CI proves the placed netlist equal to the RTL in full.
+- The sign-off draw still lists mutants 20 and 104 as survivors. Mutant 104 is proved to
+  change no output (``make mutant-proof``), and mutant 20 is caught by the SRAM enable checks
+  (``make ram-enables-fails``), both outside the command's testbench.
