@@ -119,3 +119,94 @@ the test or run that shows the fix, and the status of each is in the README.
      - From the start of a fill to the end of its solve every request is held as the one
        pending request, and its fill starts only then.
      - testbench case ``drops_and_pending``
+
+Release 1.1 hangover
+--------------------
+
+Release 1.1 adds the ``HANGOVER`` field in bits 19:16 of ``GUARD``, and the change got
+the same kind of review before its patch was written. The review read the requirements,
+the interface specification with the change, the change request, and the RTL and model
+of release 1.0. It worked cases through them by hand and with the model: ``HANGOVER``
+raised, lowered and rewritten while the flag is held, 0 and 15 during a burst, burst
+ends in each state of the sequencer, writes with and without ``pstrb[2]``, ``HANGOVER``
+0 with clips on consecutive beats in a fill and in a solve, ``SOLVE`` in a transfer with
+a changed ``GUARD``, each reset alone in mid-traffic with an access in the first cycle
+after it, and the settings crossing. No RTL was simulated. Cases without a fault are not
+listed. Release 1.1 cases run in the testbench as ``hangover/NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Software for release 1.0 writes ``GUARD`` as a whole word (``pstrb`` 0xF, bits
+       19:16 at 0), so ``HANGOVER`` becomes 0. Made at release 1.1, case ``resets``
+       flags its guard-band beat alone, makes LMS updates on the four beats that release
+       1.0 holds, and differs in every later output. Case ``smoke`` reads 0x00040010 as
+       the reset value and 0x000F0005 after a write of 0xFFFFF805.
+     - high
+     - None in the design, because the place of the field is the customer's. The
+       specification warns that such a write sets ``HANGOVER`` to 0, and that software
+       must write ``GUARD`` with ``pstrb[2]`` at 0 or with the ``HANGOVER`` it wants in
+       bits 19:16. The release 1.0 cases still come out of the model unchanged through
+       its release switch, and every release 1.1 case is made at 1.1.
+     - CI's ``make cases`` and compare, model tests ``test_reset_values``,
+       ``test_write_masks_and_clamps``, ``test_strobes_write_their_lanes`` and
+       ``test_hangover_4_is_release_1_0``, cases ``hangover/smoke``,
+       ``hangover/resets`` and ``hangover/hangover_flag``
+   * - H2
+     - ``HANGOVER`` 0, beat 10 near full scale and beat 11 not, so beat 11 ends the
+       burst. An APB reset alone then gives the core ``HANGOVER`` 4, while ``f`` and
+       ``a`` stay. The rule leaves beats 12 to 14 unflagged and makes their LMS updates,
+       but the claim that 4 gives release 1.0 (``raw[n]`` or ... ``raw[n-4]``) flags
+       them.
+     - medium
+     - The flag is defined by the rule with ``f`` and ``a`` for every history of
+       ``HANGOVER``. Release 1.0's form is given only as a consequence at beats ``n``
+       with ``HANGOVER`` 4 on beats ``n-3`` to ``n``, which holds everywhere while it
+       has been 4 since the last core reset. The ``presetn`` row lists ``f`` and ``a``
+       among what the core keeps.
+     - model tests ``test_release_1_0_form_where_hangover_was_4`` and
+       ``test_hangover_4_from_an_apb_reset_keeps_a_fallen_flag``, cases
+       ``hangover/hangover_discard`` (first step) and ``hangover/hangover_flag``
+       (``APB_RESET`` with the flag held)
+   * - H3
+     - ``REACQ_EN`` qualifies a burst end one core cycle after ``GUARD`` and
+       ``HANGOVER`` judge the flag. With ``REACQ_EN`` 0, ``HANGOVER`` 4 and a clip at
+       beat ``m``, a transfer of ``REACQ_EN`` 1 and ``HANGOVER`` 15 that lands between
+       the two for beat ``m+5`` starts a fill at ``m+5``, which neither image alone
+       would do.
+     - medium
+     - None in the design, because release 1.0 already takes ``GUARD`` a cycle before
+       ``REACQ_EN`` and ``HANGOVER`` goes with ``GUARD``. The specification states
+       which values judge a beat, that a transfer switches at one core clock edge, and
+       the three outcomes of the case. Tests wait for ``CFG_PENDING`` at 0 before the
+       beats that a change must judge.
+     - model test ``test_beat_needs_settle_after_write``, so no case has a beat with a
+       transfer in flight. No run moves a transfer across a beat yet.
+   * - H4
+     - A set with more than 64 flagged rows whose closing beat is a burst end, here made
+       by a lowered ``HANGOVER``. Two rows of the specification fit it (during a fill,
+       after a discard), and the model refused it. The snapshot unit of release 1.0,
+       which the patch leaves alone, sets the pending flag, keeps it through the refill,
+       and starts a second fill after the refill's solve.
+     - low
+     - A row of the specification gives that outcome, and the model follows it.
+     - model test ``test_burst_end_on_the_closing_beat_of_a_discarded_set``, case
+       ``hangover/hangover_discard`` (``PENDING`` after the refill's solve, then a fill
+       of set B)
+   * - H5
+     - The sign-off list of unread inputs held ``pwdata[16]`` to ``pwdata[19]`` and
+       ``pstrb[2]``, with the reason that no register uses them. With ``HANGOVER`` in
+       lane 2 that is false, and a patch that never reads ``pstrb[2]`` would pass the
+       lint.
+     - low
+     - The five names are left out of the list in the release 1.1 configuration,
+       ``signoff/apolda_sic_hangover.toml``.
+     - ``signoff run --only design`` on that configuration, case
+       ``hangover/hangover_flag`` (lane 2 alone, lanes 0 and 1 alone, lane 3 alone)

@@ -13,6 +13,14 @@ bit-exact model (``model/apolda_model.py``) and for the testbench. The block is 
 with ``TAPS`` taps, where ``TAPS`` is 12, 16 or 20 and ``G = TAPS/4`` is the number of
 tap groups. The built value is reported in the ``ID`` register.
 
+This page describes release 1.1, which adds the ``HANGOVER`` field (bits 19:16 of
+``GUARD``) to set the length of the clip flag's hangover. In release 1.0 bits 19:16 of
+``GUARD`` read 0 and writes to them are ignored, and the hangover is fixed at four
+beats. Release 1.1 behaves as release 1.0 while ``HANGOVER`` stays at its reset value
+of 4 (section Clip flag gives the exact condition). Software written for release 1.0
+may need a change, because a whole-word write of ``GUARD`` also writes ``HANGOVER``
+(section Registers). Everything else on this page holds for both releases.
+
 Ports
 -----
 
@@ -143,9 +151,32 @@ complement range ``[-2^(N-1), 2^(N-1)-1]`` and ``ssat_N`` to the symmetric range
 
 Clip flag
    ``raw[n]`` is 1 when either part ``v`` of ``r[n]`` has ``v >= 2047 - GUARD`` or
-   ``v <= -2048 + GUARD``. The flag is ``f[n] = raw[n] or raw[n-1] or ... or raw[n-4]``,
-   so it holds for four beats after the last sample near full scale (``raw[m] = 0`` for
-   ``m < 0``). ``out_tuser`` of beat ``n`` is ``f[n]``.
+   ``v <= -2048 + GUARD``. Besides the flag, the core keeps ``a[n]``, the number of
+   beats since the last one with ``raw`` at 1, which saturates at 15. With ``H[n]`` the
+   value of ``HANGOVER`` as beat ``n`` is accepted,
+
+   * ``f[n] = raw[n] or (f[n-1] and a[n-1] < H[n])``
+   * ``a[n] = 0`` when ``raw[n]`` is 1, and ``a[n] = min(a[n-1] + 1, 15)`` otherwise
+
+   starting from ``f[-1] = 0`` and ``a[-1] = 15`` after a core reset. ``out_tuser`` of
+   beat ``n`` is ``f[n]``. This rule holds for every value of ``HANGOVER`` and for any
+   history of changes to it. A change of ``HANGOVER`` leaves ``f`` and ``a`` as they
+   are, and only a core reset sets them back.
+
+   So a beat is flagged when it is near full scale itself, or when the beat before it
+   was flagged and the last beat near full scale is at most ``H[n]`` beats back. While
+   ``HANGOVER`` is unchanged, the flag holds for ``HANGOVER`` beats after the last
+   sample near full scale. With 0 only the samples near full scale are flagged, and with
+   15 the flag holds for 15 beats. For example, with ``HANGOVER`` 2 and beats 10 and 11
+   near full scale, beats 10 to 13 are flagged and beat 14 is not. Only accepted beats
+   count, so dropped beats and idle cycles do not shorten a hold.
+
+   Release 1.0's flag, ``f[n] = raw[n] or raw[n-1] or ... or raw[n-4]`` with
+   ``raw[m] = 0`` for ``m < 0``, follows from the rule at every beat ``n`` for which
+   ``H[m]`` was 4 on each beat ``m`` from ``n-3`` to ``n`` (``m >= 0``). This is true
+   of every beat while ``HANGOVER`` has been 4 since the last core reset. At other beats
+   the two can differ, because a flag that has fallen rises again only with a new beat
+   near full scale (section Hangover changes has an example).
 
 Estimate and output
    ``acc[n] = sum over k of w[k]·x[n-1-k]``, exact. ``y[n] = (acc[n] + 4096) >>> 13``.
@@ -290,9 +321,10 @@ byte addresses, words are 32 bits, and ``paddr[1:0]`` is ignored. Writes honour
    * - 0x004
      - ``GUARD``
      - RW
-     - 10:0
-     - 16
-     - clip guard in LSBs of the 12-bit sample
+     - 10:0 ``GUARD``, 19:16 ``HANGOVER``
+     - 0x40010
+     - clip guard in LSBs of the 12-bit sample, and clip flag hangover in beats (0 to
+       15). ``HANGOVER`` is written by byte lane 2 (``pstrb[2]``) alone.
    * - 0x008
      - ``STEP``
      - RW
@@ -338,14 +370,40 @@ An access to any other offset, and a write to a read-only register, completes wi
 ``SWEEPS`` while the core is in reset, as the register file sees it, also completes with
 ``pslverr`` and changes nothing.
 
+.. warning::
+
+   A write to ``GUARD`` with ``pstrb[2]`` at 1 writes ``HANGOVER`` as well. Software
+   written for release 1.0 that writes ``GUARD`` as a whole word, with bits 19:16 at 0,
+   therefore sets ``HANGOVER`` to 0 in release 1.1, and the flag then covers only the
+   samples near full scale. Such software must either write ``GUARD`` with ``pstrb[2]``
+   at 0, or put the ``HANGOVER`` it wants into bits 19:16, for example by reading
+   ``GUARD`` and writing it back with bits 10:0 changed. A whole-word write of
+   0x00000064 gives ``GUARD`` 100 with ``HANGOVER`` 0, and 0x00040064 gives ``GUARD``
+   100 with the release 1.0 hangover of 4.
+
 Settings reach the core through a handshake. The register file holds the image of
-``CTRL``, ``GUARD``, ``STEP`` and ``SWEEPS``. After a write the whole image is sent to
-the core, and a write during a transfer is sent in the next one, so the core always
-ends on the last value written. ``SOLVE`` travels with the next transfer as a one-time
-command, and two ``SOLVE`` writes before it leaves merge into one. ``CFG_PENDING`` is 1
-from a write until the core has taken the image. It is also 1 while either side of the
-crossing is in reset. The status fields (``FILLING`` to ``SOLVE_CYCLES``) are copies that
-follow the core within a few ``pclk`` cycles.
+``CTRL``, ``GUARD`` (with ``HANGOVER``), ``STEP`` and ``SWEEPS``. After a write the
+whole image is sent to the core, and a write during a transfer is sent in the next one,
+so the core always ends on the last value written. The core takes all the values of one
+transfer at the same core clock edge. ``SOLVE`` travels with the next transfer as a
+one-time command, and two ``SOLVE`` writes before it leaves merge into one.
+``CFG_PENDING`` is 1 from a write until the core has taken the image. It is also 1 while
+either side of the crossing is in reset. The status fields (``FILLING`` to
+``SOLVE_CYCLES``) are copies that follow the core within a few ``pclk`` cycles.
+
+The flag of a beat is judged with the ``GUARD`` and ``HANGOVER`` that the core holds as
+it accepts the beat, and its LMS update with ``LMS_EN`` and ``STEP`` from the same
+cycle. A burst end at that beat makes its request with the ``REACQ_EN`` that the core
+holds one core cycle later. A beat accepted before a write completes on APB is judged
+with the old values, and a beat accepted after a read of ``CFG_PENDING`` as 0 that
+follows the write is judged with the new ones. In between, the values switch at the
+edge at which the core takes the transfer, so a beat accepted in that time may see
+either image. Because ``REACQ_EN`` is taken a cycle later, a transfer that changes
+``REACQ_EN`` together with ``GUARD`` or ``HANGOVER`` can meet one beat whose flag is
+judged with the old ``GUARD`` and ``HANGOVER`` and whose burst end is judged with the
+new ``REACQ_EN`` (section Hangover changes has an example). A test that needs a change
+to judge given beats writes the settings and waits for ``CFG_PENDING`` to read 0 before
+it sends them.
 
 Resets
 ------
@@ -365,14 +423,16 @@ cycle follows that edge completes normally. While the register file is in reset,
      - register file
    * - ``core_rst_n`` alone
      - Taps, history, counters, flags, the sequencer and the settings return to their
-       reset values. A fill or solve in progress is abandoned.
+       reset values (``f = 0``, ``a = 15``, ``HANGOVER`` 4). A fill or solve in
+       progress is abandoned.
      - Keeps its image, and sends it again once the core is out of reset, without
        ``SOLVE``. Writes to core registers fail (``pslverr``) until two ``pclk`` edges
        after ``core_rst_n`` rises. Status reads return reset values until the core's
        copies arrive.
    * - ``presetn`` alone
-     - Keeps its taps, history and sequencer. Its settings return to the reset values
-       when the register file sends its reset image after ``presetn`` rises.
+     - Keeps its taps, history, flag, ``a`` and sequencer. Its settings return to the
+       reset values when the register file sends its reset image after ``presetn``
+       rises.
      - Returns to reset values, then sends its whole image.
    * - both
      - Reset values.
@@ -402,11 +462,111 @@ Where requests meet
      - sets the pending flag, served after the solve ends (by a new fill)
    * - burst end or ``SOLVE`` after a discard
      - the refill serves it
+   * - burst end on the closing beat of a set that is then discarded
+     - The closing beat still belongs to the fill, so the burst end sets the pending
+       flag, and the set is discarded and counted as usual. The refill starts at the
+       next accepted beat with ``f = 0`` and leaves the pending flag set, so ``STATUS``
+       reads ``FILLING`` and ``PENDING`` during the refill. When the refill's solve
+       completes or aborts, the pending flag starts a fill of the other set at the next
+       accepted beat with ``f = 0``. The request is therefore served by that second
+       fill, and the discard is followed by two solves. If the refill is discarded as
+       well, the pending flag waits through each further refill. A ``SOLVE`` that the
+       core takes no later than the closing beat's request acts in the same way.
    * - settings written during a solve
-     - ``SWEEPS`` is taken at the set's close, ``STEP`` and ``GUARD`` per beat
+     - ``SWEEPS`` is taken at the set's close, ``STEP``, ``GUARD`` and ``HANGOVER``
+       per beat
    * - APB write during a settings transfer
      - held in the image, sent in the next transfer
    * - APB write while the core is in reset
      - ``pslverr``, no change
    * - beat closer than four cycles, or one stream alone
      - dropped and counted in ``DROPS``
+
+Hangover changes
+----------------
+
+The core takes ``HANGOVER`` per beat, together with ``GUARD`` and at the times given in
+section Registers. A change never reaches back to beats already accepted. ``f`` and
+``a`` carry over from the last beat judged with the old value, and the flags of rows
+already written to a snapshot set stay as they are.
+
+The examples below start from a beat near full scale at ``n = 100`` and none after it,
+with ``REACQ_EN`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``HANGOVER`` raised while the flag is held
+     - The flag stays up until the last beat near full scale is more beats back than
+       the new value. From 4 to 15 taken before beat 103, beats 100 to 115 are flagged
+       and the burst ends at beat 116.
+   * - ``HANGOVER`` raised after the flag has fallen
+     - No change. The flag rises again only with a new beat near full scale.
+   * - ``HANGOVER`` back to 4 from a lower value, by a write or by the reset image after
+       ``presetn`` alone
+     - The flag goes on from the ``f`` and ``a`` that the lower value left. With
+       ``HANGOVER`` 0, beat 101 is unflagged and ends the burst. When the core takes 4
+       before beat 102, beats 102 to 104 stay unflagged, and their LMS updates are made
+       when ``LMS_EN`` is 1, although release 1.0's form would flag them. That form does
+       not apply, because ``HANGOVER`` was not 4 on beat 101.
+   * - ``HANGOVER`` lowered while the flag is held
+     - The first beat judged with the new value is unflagged when it is not near full
+       scale and ``a`` of the beat before is not below the new value. That beat is then
+       a burst end. From 15 to 4 taken before beat 110, beat 110 is unflagged
+       (``a[109] = 9``) and ends the burst.
+   * - 0 written during a burst
+     - The first beat judged with 0 is flagged only if it is near full scale itself, and
+       if not it ends the burst. After that only beats near full scale are flagged. A
+       run of consecutive beats near full scale is one burst, and the first beat after
+       the run that is not near full scale ends it.
+   * - 15 written during a burst
+     - The burst lasts until 15 beats after its last beat near full scale. A beat near
+       full scale within that time starts the 15 beats again.
+   * - burst end made by a lowered ``HANGOVER``
+     - A burst end like any other, with the outcomes of the rules in Snapshots. With the
+       sequencer idle it makes a request, and the fill starts with that beat as row 0.
+       During a fill or a solve it sets the pending flag, also on a closing beat
+       (section Where requests meet). While a discarded set waits for its refill, the
+       refill starts with that beat. The set it starts is then kept or discarded, and
+       its solve completes or aborts, as for any other fill.
+   * - ``HANGOVER`` changed during a fill
+     - Rows after the change carry flags judged with the new value. They count towards
+       the limit of 64 flagged rows and are left out of the solve as any flagged row. A
+       set with beats near full scale can therefore be kept at one value and discarded
+       at a higher one (at 15 one isolated beat near full scale flags 16 rows). An abort
+       still depends only on the rows used.
+   * - ``REACQ_EN`` and ``HANGOVER`` changed in one transfer
+     - The beat accepted just before the core takes the transfer can have its flag
+       judged with the old ``HANGOVER`` and its burst end with the new ``REACQ_EN``.
+       With ``REACQ_EN`` 0 and ``HANGOVER`` 4 the burst ends at beat 105. A transfer
+       with ``REACQ_EN`` 1 and ``HANGOVER`` 15 that the core takes before beat 105 holds
+       the flag to beat 115, and the fill starts at beat 116. Taken after the request
+       of beat 105, it leaves beat 105 as a burst end without a request, and no fill
+       starts. Taken between the two, beat 105 ends the burst with a request, and a fill
+       starts with beat 105 as row 0. Each of the three is correct when beat 105 is
+       accepted while the transfer is in flight.
+   * - ``GUARD`` written while a ``SOLVE`` is in flight or pending
+     - Each write takes effect when its transfer reaches the core, in the order written.
+       When both have arrived before the next beat (``CFG_PENDING`` read as 0), a fill
+       that the ``SOLVE`` starts from idle begins at the first beat that the new
+       ``GUARD`` and ``HANGOVER`` leave unflagged. A ``SOLVE`` that finds the sequencer
+       busy sets the pending flag, and the fill that later serves it is flagged with the
+       values the core holds at each of its beats.
+   * - write to ``GUARD`` with ``pstrb[2]`` at 0
+     - ``HANGOVER`` keeps its value and bits 23:16 of ``pwdata`` are ignored. The image
+       is still sent, so the core keeps the same ``HANGOVER``.
+   * - write to ``GUARD`` with only ``pstrb[2]`` at 1
+     - Only ``HANGOVER`` changes, ``GUARD`` keeps bits 10:0.
+   * - write in the first ``pclk`` cycle after ``core_rst_n`` alone ends
+     - It fails with ``pslverr`` and changes nothing when its setup cycle comes before
+       the second ``pclk`` edge after ``core_rst_n`` rises, and completes normally when
+       its setup cycle follows that edge. The image keeps the ``HANGOVER`` written
+       before the reset and is sent again. Until the image reaches the core, beats are
+       judged with ``HANGOVER`` 4 from ``f = 0`` and ``a = 15``.
+   * - write in the first ``pclk`` cycle after ``presetn`` alone ends
+     - It completes normally. The core first takes the reset image (``HANGOVER`` 4) and
+       then the written value, in the next transfer. The core's flag and ``a`` carry on
+       through the reset, and beats accepted in between are judged with whichever value
+       the core holds.

@@ -6,10 +6,17 @@ TAP_COUNTS = (12, 16, 20)
 ROWS = 512
 MAX_FLAGGED_ROWS = 64
 FRAME_CYCLES = 4
-HANGOVER = 4
+RELEASES = ("1.0", "1.1")
+FIXED_HANGOVER = 4
+AGE_LIMIT = 15
 
 # Latency is at most 8 cycles, so a core reset this long after the last beat loses no output
 DRAIN_CYCLES = 16
+
+# A solve reads every used row of its set before it can write a tap or abort, one row an
+# edge, so beats this close to the closing beat still meet the old taps and leave the
+# pending flag to be served after the solve
+SOLVE_QUIET_CYCLES = 256
 
 # The status copies cross in a few pclk cycles, so we take them as current only
 # after this many idle core cycles
@@ -34,7 +41,15 @@ PENDING = 1 << 2
 SET_B = 1 << 3
 CFG_PENDING = 1 << 4
 
-RESET_IMAGE = {CTRL: REACQ_EN, GUARD: 16, STEP: 14, SWEEPS: 8}
+SETTINGS = (CTRL, GUARD, STEP, SWEEPS)
+
+GUARD_BITS = 0x7FF
+HANGOVER_SHIFT = 16
+
+RESET_IMAGES = {
+    "1.0": {CTRL: REACQ_EN, GUARD: 16, STEP: 14, SWEEPS: 8},
+    "1.1": {CTRL: REACQ_EN, GUARD: 16 | FIXED_HANGOVER << HANGOVER_SHIFT, STEP: 14, SWEEPS: 8},
+}
 
 
 class UnpredictableError(Exception):
@@ -226,25 +241,41 @@ def clamp_sweeps(value):
     return min(max(value, 1), 12)
 
 
-def store_register(offset, data):
+def lane_mask(strobe):
+    return sum(0xFF << (8 * lane) for lane in range(4) if strobe >> lane & 1)
+
+
+def register_bits(offset, release):
     if offset == CTRL:
-        return data & (LMS_EN | REACQ_EN)
+        return LMS_EN | REACQ_EN
     if offset == GUARD:
-        return data & 0x7FF
+        return GUARD_BITS | (0xF << HANGOVER_SHIFT if release == "1.1" else 0)
     if offset == STEP:
-        return data & 0x1F
-    return clamp_sweeps(data)
+        return 0x1F
+    return 0xF
+
+
+def store_register(offset, data, old=0, strobe=0xF, release="1.0"):
+    """The image word after a write, lane by lane."""
+    if offset == SWEEPS:
+        return clamp_sweeps(data) if strobe & 1 else old
+    written = register_bits(offset, release) & lane_mask(strobe)
+    return (old & ~written) | (data & written)
 
 
 class ApoldaModel:
     """Core and register file state, driven one testbench command at a time."""
 
-    def __init__(self, taps=16):
+    def __init__(self, taps=16, release="1.1"):
         if taps not in TAP_COUNTS:
             raise ValueError(f"TAPS must be one of {TAP_COUNTS}, not {taps}")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {RELEASES}, not {release}")
         self.taps_count = taps
         self.groups = taps // 4
-        self.image = dict(RESET_IMAGE)
+        self.release = release
+        self.reset_image = RESET_IMAGES[release]
+        self.image = dict(self.reset_image)
         self.solve_command = False
         self._reset_core()
         self.status_stale = False
@@ -252,18 +283,19 @@ class ApoldaModel:
     # Core state
 
     def _reset_core(self):
-        self.core = dict(RESET_IMAGE)
+        self.core = dict(self.reset_image)
         self.cfg_in_flight = True
         self.core_reset_recent = True
 
         self.taps = [(0, 0)] * self.taps_count
         self.history = [(0, 0)] * self.taps_count
-        self.raw_history = [False] * (HANGOVER + 1)
+        self.age = AGE_LIMIT
         self.last_flag = False
         self.updates = deque()
         self.beat_index = 0
 
         self.state = "idle"
+        self.closed_cycles = None
         self.armed = False
         self.pending = False
         self.next_set = 0
@@ -296,8 +328,18 @@ class ApoldaModel:
 
     def _drop(self, gap):
         self.drops = (self.drops + 1) & 0xFF
-        self.cycles_since_beat += 1 + gap
+        self._count_cycles(1 + gap)
         self.status_stale = True
+
+    def _count_cycles(self, cycles):
+        self.cycles_since_beat += cycles
+        if self.closed_cycles is not None:
+            self.closed_cycles += cycles
+
+    def _lose_cycle_count(self):
+        self.cycles_exact = False
+        if self.closed_cycles is not None:
+            self.closed_cycles = SOLVE_QUIET_CYCLES
 
     def beat(self, tx_tdata, rx_tdata, gap=3):
         """BEAT. Returns {out_tuser, out_tdata} of the accepted beat, or None."""
@@ -306,18 +348,19 @@ class ApoldaModel:
             return None
         if self.cfg_in_flight:
             raise UnpredictableError("a beat before the settings have reached the core")
-        if self.state == "solving":
-            raise UnpredictableError("a beat during a solve")
+        if self.state == "solving" and not self._solve_surely_running():
+            raise UnpredictableError("a beat when the solve may have ended")
 
         transmit = unpack_sample(tx_tdata)
         receive = unpack_sample(rx_tdata)
         n = self.beat_index
-        guard = self.core[GUARD]
+        guard = self.core[GUARD] & GUARD_BITS
         step = self.core[STEP]
 
         # Clip flag with hangover
-        self.raw_history = [clip_raw(receive, guard)] + self.raw_history[:HANGOVER]
-        flag = any(self.raw_history)
+        raw = clip_raw(receive, guard)
+        flag = raw or (self.last_flag and self.age < self.hangover())
+        self.age = 0 if raw else min(self.age + 1, AGE_LIMIT)
 
         # Estimate and output, from taps that hold the updates up to beat n-4
         output = cancel(receive, estimate(self.taps, self.history))
@@ -346,8 +389,18 @@ class ApoldaModel:
         self.last_beat_seen = True
         self.cycles_since_beat = 1 + gap
         self.cycles_exact = True
+        if self.closed_cycles is not None:
+            self.closed_cycles += 1 + gap
         self.status_stale = True
         return pack_output(flag, output)
+
+    def hangover(self):
+        if self.release == "1.0":
+            return FIXED_HANGOVER
+        return self.core[GUARD] >> HANGOVER_SHIFT & 0xF
+
+    def _solve_surely_running(self):
+        return self.closed_cycles is not None and self.closed_cycles < SOLVE_QUIET_CYCLES
 
     def tx_only(self, tx_tdata, gap=3):
         self._drop(gap)
@@ -385,14 +438,15 @@ class ApoldaModel:
         if len(self.rows) < ROWS:
             return
 
+        # A burst end on the closing beat has set the pending flag above, and the refill leaves
+        # it set, so a second fill serves it after the refill's solve
         flagged = sum(1 for row in self.rows if row[2])
         if flagged > MAX_FLAGGED_ROWS:
-            if request:
-                raise UnpredictableError("a burst end on the closing beat of a discarded set")
             self.discards = (self.discards + 1) & 0xFF
             self.state = "refill"
         else:
             self.state = "solving"
+            self.closed_cycles = 0
             self.solve_rows = self.rows
             self.solve_sweeps = self.core[SWEEPS]
         self.rows = []
@@ -417,6 +471,7 @@ class ApoldaModel:
             self.solve_cycles_known = False
         self.next_set = self.fill_set ^ 1
         self.state = "idle"
+        self.closed_cycles = None
         self.solve_rows = None
         self.status_stale = True
 
@@ -439,7 +494,7 @@ class ApoldaModel:
         self.cycles_exact = False
 
     def idle(self, cycles):
-        self.cycles_since_beat += cycles
+        self._count_cycles(cycles)
         if cycles >= STATUS_SETTLE_CYCLES:
             self.status_stale = False
 
@@ -456,33 +511,33 @@ class ApoldaModel:
             raise UnpredictableError("SOLVE in flight at an APB reset may or may not arrive")
         if self.state == "solving":
             raise UnpredictableError("an APB reset during a solve resets the SOLVING copy")
-        self.image = dict(RESET_IMAGE)
+        self.image = dict(self.reset_image)
         self.solve_command = False
         self.cfg_in_flight = True
         self.status_stale = True
-        self.cycles_exact = False
+        self._lose_cycle_count()
 
     # APB
 
-    def write(self, address, data):
-        """WRITE. Returns the expected pslverr."""
-        self.cycles_exact = False
+    def write(self, address, data, strobe=0xF):
+        """WRITE with pstrb at 0xF, WRITE_STROBE with any other. Returns the expected pslverr."""
+        self._lose_cycle_count()
         offset = address & 0xFFC
-        if offset not in RESET_IMAGE:
+        if offset not in SETTINGS:
             return 1
         if self.core_reset_recent:
             raise UnpredictableError("a write to a core register just after a core reset")
-        self.image[offset] = store_register(offset, data)
-        if offset == CTRL and data & SOLVE:
+        self.image[offset] = store_register(offset, data, self.image[offset], strobe, self.release)
+        if offset == CTRL and strobe & 2 and data & SOLVE:
             self.solve_command = True
         self.cfg_in_flight = True
         return 0
 
     def read(self, address):
         """READ. Returns (prdata, pslverr)."""
-        self.cycles_exact = False
+        self._lose_cycle_count()
         offset = address & 0xFFC
-        if offset in RESET_IMAGE:
+        if offset in SETTINGS:
             return self.image[offset], 0
         if offset == ID:
             return self.taps_count, 0

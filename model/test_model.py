@@ -15,10 +15,13 @@ from apolda_model import (CTRL, GUARD, STEP, SWEEPS, STATUS, COUNTS, SOLVE_CYCLE
 
 ALL_TAPS = model.TAP_COUNTS
 CASE_FOLDER = os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
+CASE_FOLDERS = {"1.0": CASE_FOLDER, "1.1": os.path.join(CASE_FOLDER, "hangover")}
+RELEASE_1_0_CASES = ["smoke", "lms", "clip_solve", "solve_fullscale", "drops_and_pending", "resets"]
+HANGOVER_CASES = ["hangover_flag", "hangover_reacq", "hangover_discard"]
 
 
-def settled(taps=16, **registers):
-    core = ApoldaModel(taps)
+def settled(taps=16, release="1.1", **registers):
+    core = ApoldaModel(taps, release)
     core.settle()
     for name, value in registers.items():
         core.write(getattr(model, name), value)
@@ -111,23 +114,25 @@ def test_port_words():
 
 # Registers
 
-def test_reset_values():
-    core = ApoldaModel(16)
+@pytest.mark.parametrize("release, guard", [("1.0", 16), ("1.1", 0x40010)])
+def test_reset_values(release, guard):
+    core = ApoldaModel(16, release)
     assert [core.read(a)[0] for a in (CTRL, GUARD, STEP, SWEEPS, COUNTS, SOLVE_CYCLES, ID)] == \
-        [0x2, 16, 14, 8, 0, 0, 16]
+        [0x2, guard, 14, 8, 0, 0, 16]
     with pytest.raises(UnpredictableError):
         core.read(STATUS)
     core.settle()
     assert core.read(STATUS) == (0, 0)
 
 
-def test_write_masks_and_clamps():
-    core = settled()
+@pytest.mark.parametrize("release, guard", [("1.0", 5), ("1.1", 0xF0005)])
+def test_write_masks_and_clamps(release, guard):
+    core = settled(release=release)
     for value, stored in ((0, 1), (1, 1), (12, 12), (13, 12), (15, 12)):
         core.write(SWEEPS, value)
         assert core.read(SWEEPS)[0] == stored
     core.write(GUARD, 0xFFFFF805)
-    assert core.read(GUARD)[0] == 5
+    assert core.read(GUARD)[0] == guard
     core.write(STEP, 0xE3)
     assert core.read(STEP)[0] == 3
     core.write(CTRL, 0xFFFFFEFF)
@@ -197,8 +202,9 @@ def test_beat_after_apb_command_with_short_gap_is_unpredictable():
         beat(core, (1, 1), (1, 1))
 
 
-def test_flag_hangover():
-    core = settled()
+@pytest.mark.parametrize("release", model.RELEASES)
+def test_flag_hangover(release):
+    core = settled(release=release)
     flags = [unpack_output(beat(core, (0, 0), receive))[0]
              for receive in [(0, 0), (2047, 0)] + [(0, 0)] * 6]
     assert flags == [0, 1, 1, 1, 1, 1, 0, 0]
@@ -434,9 +440,9 @@ def test_apb_reset_restores_defaults_and_keeps_core():
         beat(core, quiet(rng), quiet(rng))
     core.tx_only(0)
     core.apb_reset()
-    assert core.read(GUARD)[0] == 16
+    assert core.read(GUARD)[0] == 0x40010
     core.settle()
-    assert core.core == model.RESET_IMAGE
+    assert core.core == model.RESET_IMAGES["1.1"]
     for _ in range(3):
         beat(core, quiet(rng), quiet(rng))
     taps = list(core.taps)
@@ -577,13 +583,348 @@ def test_sweep_error_bound_and_clamp():
     assert worst < 1 << 41
 
 
-# Generated cases
+# Hangover
+
+def flags_of(core, receives, transmit=(0, 0)):
+    return [unpack_output(beat(core, transmit, receive))[0] for receive in receives]
+
+
+def window_flags(raws, hangover):
+    return [int(any(raws[max(0, n - hangover):n + 1])) for n in range(len(raws))]
+
+
+def clip_stream(rng, count, rate=0.04):
+    """Quiet receive samples with clips alone and in runs."""
+    stream = []
+    while len(stream) < count:
+        if rng.random() < rate:
+            stream.extend([(2047, rng.randrange(-100, 100))] * rng.choice((1, 1, 2, 3, 7)))
+        stream.append(quiet(rng))
+    return stream[:count]
+
+
+def set_hangover(core, value):
+    core.write(GUARD, value << model.HANGOVER_SHIFT, strobe=0x4)
+    core.settle()
+
+
+@pytest.mark.parametrize("hangover", [0, 1, 4, 15])
+def test_constant_hangover_is_a_window(hangover):
+    rng = random.Random(40 + hangover)
+    core = settled(CTRL=0)
+    set_hangover(core, hangover)
+    receives = clip_stream(rng, 3000)
+    raws = [model.clip_raw(receive, 16) for receive in receives]
+    assert flags_of(core, receives) == window_flags(raws, hangover)
+
 
 @pytest.mark.parametrize("taps", ALL_TAPS)
-def test_cases_build_at_every_tap_count(taps):
-    cases = make_cases.build(taps)
-    assert [case.name for case in cases] == \
-        ["smoke", "lms", "clip_solve", "solve_fullscale", "drops_and_pending", "resets"]
+def test_hangover_4_is_release_1_0(taps):
+    """The same commands give the same words in both releases while HANGOVER stays 4."""
+    rng = random.Random(50 + taps)
+    channel = make_cases.Channel(rng, taps)
+    cores = [settled(taps, release, CTRL=LMS_EN | REACQ_EN, STEP=12, SWEEPS=2)
+             for release in model.RELEASES]
+    writes = {700: (GUARD, 0x00040020, 0xF), 1400: (GUARD, 0xFFFF0010, 0x3),
+              2100: (GUARD, 0x00040064, 0x7), 2800: (CTRL, LMS_EN | REACQ_EN | SOLVE, 0xF)}
+    receives = clip_stream(rng, 4000, rate=0.01)
+    outputs = []
+    for index, receive in enumerate(receives):
+        if index in writes:
+            for core in cores:
+                core.write(*writes[index])
+                core.settle()
+        if cores[0].state == "solving":
+            for core in cores:
+                core.idle(model.STATUS_SETTLE_CYCLES)
+                core.settle()
+        transmit = make_cases.qam(rng)
+        words = [beat(core, transmit, receive) for core in cores]
+        channel.accept(transmit)
+        assert words[0] == words[1], index
+        outputs.append(words[0])
+    assert cores[0].solves == cores[1].solves >= 3
+    assert cores[0].taps == cores[1].taps
+    assert [core.read(GUARD)[0] for core in cores] == [0x064, 0x40064]
+    raws = [model.clip_raw(receive, 16 if index < 700 else 32 if index < 2100 else 100)
+            for index, receive in enumerate(receives)]
+    assert [unpack_output(word)[0] for word in outputs] == window_flags(raws, 4)
+
+
+def test_release_1_0_form_where_hangover_was_4():
+    """The OR form holds at beat n when HANGOVER was 4 on beats n-3 to n, not always when it is 4."""
+    rng = random.Random(70)
+    core = settled(CTRL=0)
+    value = 4
+    hangovers = []
+    raws = []
+    flags = []
+    for _ in range(3000):
+        if rng.random() < 0.1:
+            value = rng.choice((0, 1, 2, 3, 4, 4, 4, 5, 9, 15))
+            set_hangover(core, value)
+        raw = rng.random() < 0.08
+        flags += flags_of(core, [(2047, 0) if raw else (0, 0)])
+        hangovers.append(value)
+        raws.append(raw)
+    window = window_flags(raws, 4)
+    held_4 = [n for n in range(len(raws)) if all(h == 4 for h in hangovers[max(0, n - 3):n + 1])]
+    assert len(held_4) > 500
+    assert all(flags[n] == window[n] for n in held_4)
+    assert any(flags[n] != window[n] for n in range(len(raws)) if hangovers[n] == 4)
+
+
+def test_hangover_4_from_an_apb_reset_keeps_a_fallen_flag():
+    """HANGOVER 0, a burst end at beat 11, then the reset image: beats 12 to 14 stay unflagged."""
+    core = settled(CTRL=LMS_EN, STEP=12)
+    set_hangover(core, 0)
+    receives = [(0, 0)] * 10 + [(2047, 0), (0, 0)]
+    flags = flags_of(core, receives)
+    core.apb_reset()
+    core.write(CTRL, LMS_EN)
+    core.settle()
+    assert core.hangover() == 4
+    receives += [(0, 0)] * 4
+    flags += flags_of(core, receives[12:])
+    assert flags[10:] == [1, 0, 0, 0, 0, 0]
+    assert window_flags([model.clip_raw(r, 16) for r in receives], 4)[10:] == [1, 1, 1, 1, 1, 0]
+    assert all(update is not None for update in core.updates)
+
+
+def test_release_1_0_ignores_lane_2():
+    core = settled(release="1.0")
+    core.write(GUARD, 0x000F0010, strobe=0x4)
+    core.write(GUARD, 0x000F0011)
+    core.settle()
+    assert core.read(GUARD)[0] == 0x11
+    assert core.hangover() == 4
+    assert flags_of(core, [(2047, 0)] + [(0, 0)] * 6) == [1, 1, 1, 1, 1, 0, 0]
+
+
+def test_strobes_write_their_lanes():
+    core = settled()
+    core.write(GUARD, 0xFFFFFFFF, strobe=0x1)
+    assert core.read(GUARD)[0] == 0x400FF
+    core.write(GUARD, 0x00000000, strobe=0x2)
+    assert core.read(GUARD)[0] == 0x400FF
+    core.write(GUARD, 0xFFFFF7FF, strobe=0x2)
+    assert core.read(GUARD)[0] == 0x407FF
+    core.write(GUARD, 0xFFF9FFFF, strobe=0x4)
+    assert core.read(GUARD)[0] == 0x907FF
+    core.write(GUARD, 0xFFFFFFFF, strobe=0x8)
+    core.write(GUARD, 0xFFFFFFFF, strobe=0x0)
+    assert core.read(GUARD)[0] == 0x907FF
+    core.write(SWEEPS, 0, strobe=0xE)
+    core.write(STEP, 3, strobe=0x2)
+    assert core.read(SWEEPS)[0] == 8 and core.read(STEP)[0] == 14
+    core.write(CTRL, SOLVE, strobe=0x1)
+    assert not core.solve_command and core.read(CTRL)[0] == 0
+    core.write(CTRL, SOLVE | LMS_EN, strobe=0x2)
+    assert core.solve_command and core.read(CTRL)[0] == 0
+
+
+def test_spec_example_of_hangover_2():
+    core = settled()
+    set_hangover(core, 2)
+    receives = [(0, 0)] * 10 + [(2047, 0), (-2048, 0)] + [(0, 0)] * 4
+    assert flags_of(core, receives)[10:] == [1, 1, 1, 1, 0, 0]
+
+
+def test_raised_while_held_lengthens_the_hold():
+    """4 to 15 taken before beat 103 flags beats 100 to 115, the burst ends at 116."""
+    core = settled()
+    flags = flags_of(core, [(0, 0)] * 100 + [(2047, 0), (0, 0), (0, 0)])
+    set_hangover(core, 15)
+    flags += flags_of(core, [(0, 0)] * 20)
+    assert [n for n, flag in enumerate(flags) if flag] == list(range(100, 116))
+
+
+def test_raised_after_the_fall_changes_nothing():
+    core = settled()
+    flags_of(core, [(2047, 0)] + [(0, 0)] * 6)
+    set_hangover(core, 15)
+    assert flags_of(core, [(0, 0)] * 20) == [0] * 20
+
+
+def test_lowered_while_held_ends_the_burst_and_starts_a_fill():
+    """15 to 4 taken before beat 110: beat 110 is unflagged and starts the fill."""
+    core = settled()
+    set_hangover(core, 15)
+    flags = flags_of(core, [(0, 0)] * 100 + [(2047, 0)] + [(0, 0)] * 9)
+    assert flags[100:] == [1] * 10 and core.state == "idle"
+    set_hangover(core, 4)
+    assert flags_of(core, [(5, 5)]) == [0]
+    assert core.state == "filling" and core.rows[0] == ((0, 0), (5, 5), False)
+
+
+def test_lowered_to_zero_keeps_a_run_of_clips():
+    core = settled()
+    set_hangover(core, 15)
+    flags_of(core, [(2047, 0), (0, 0)])
+    set_hangover(core, 0)
+    assert flags_of(core, [(2047, 0), (2047, 0), (0, 0), (2047, 0), (0, 0)]) == [1, 1, 0, 1, 0]
+
+
+def test_fifteen_during_a_burst():
+    core = settled()
+    set_hangover(core, 0)
+    flags_of(core, [(2047, 0)])
+    set_hangover(core, 15)
+    assert flags_of(core, [(0, 0)] * 17) == [1] * 15 + [0, 0]
+
+
+def test_guard_and_hangover_taken_together():
+    core = settled()
+    set_hangover(core, 15)
+    flags_of(core, [(2047, 0), (0, 0)])
+    core.write(GUARD, 0x00010064)
+    core.settle()
+    assert flags_of(core, [(0, 0), (1960, 0), (0, 0), (0, 0)]) == [0, 1, 1, 0]
+
+
+def test_lowered_during_a_fill_sets_pending():
+    core = settled(SWEEPS=1)
+    core.write(CTRL, REACQ_EN | SOLVE)
+    core.settle()
+    flags_of(core, [(0, 0)] * 50)
+    set_hangover(core, 15)
+    flags_of(core, [(2047, 0)] + [(0, 0)] * 8)
+    assert not core.pending
+    set_hangover(core, 8)
+    assert flags_of(core, [(0, 0)]) == [0]
+    assert core.pending and core.state == "filling"
+
+
+def test_hangover_15_discards_a_set_kept_at_4():
+    outcomes = []
+    for hangover in (4, 15):
+        core = settled(SWEEPS=1)
+        set_hangover(core, hangover)
+        core.write(CTRL, SOLVE)
+        core.settle()
+        receives = ([(0, 0)] * 40 + [(2047, 0)]) * 5 + [(0, 0)] * (model.ROWS - 205)
+        flags_of(core, receives, transmit=(100, 0))
+        outcomes.append(core.state)
+    assert outcomes == ["solving", "refill"]
+
+
+@pytest.mark.parametrize("lowered", [True, False])
+def test_burst_end_on_the_closing_beat_of_a_discarded_set(lowered):
+    """A burst end on row 511 sets the pending flag, which the refill leaves for a fill of set B.
+
+    Held through the close instead, the burst ends at the refill's first beat, which serves it.
+    """
+    rng = random.Random(62)
+    core = settled(CTRL=0, SWEEPS=1)
+    set_hangover(core, 15)
+    core.write(CTRL, SOLVE)
+    core.settle()
+    for row in range(500):
+        beat(core, quiet(rng), (2047, 0) if row in (100, 200, 300, 400) else quiet(rng))
+    beat(core, quiet(rng), (2047, 0))
+    for _ in range(10):
+        beat(core, quiet(rng), quiet(rng))
+    assert len(core.rows) == 511 and sum(row[2] for row in core.rows) == 75
+    assert not core.pending
+    core.write(CTRL, REACQ_EN)
+    if lowered:
+        core.write(GUARD, 10 << model.HANGOVER_SHIFT, strobe=0x4)
+    core.settle()
+    closing = unpack_output(beat(core, quiet(rng), quiet(rng)))[0]
+    assert closing == (0 if lowered else 1)
+    assert core.state == "refill" and core.discards == 1 and core.pending == lowered
+
+    waited = 0
+    while core.state == "refill":
+        beat(core, quiet(rng), quiet(rng))
+        waited += 1
+    assert waited == (1 if lowered else 5)
+    assert core.fill_set == 0 and core.pending == lowered
+    core.idle(model.STATUS_SETTLE_CYCLES)
+    assert core.read(STATUS)[0] == model.FILLING | (model.PENDING if lowered else 0)
+    while core.state == "filling":
+        beat(core, quiet(rng), quiet(rng))
+    core.idle(model.STATUS_SETTLE_CYCLES)
+    core.settle()
+    core.idle(model.STATUS_SETTLE_CYCLES)
+    assert core.read(COUNTS)[0] == 0x010001
+    assert core.read(STATUS)[0] == (model.PENDING if lowered else 0)
+    beat(core, quiet(rng), quiet(rng))
+    assert core.state == ("filling" if lowered else "idle") and not core.pending
+    if lowered:
+        assert core.fill_set == 1
+
+
+def test_burst_end_during_a_solve_sets_pending():
+    rng = random.Random(60)
+    core = settled(SWEEPS=1)
+    set_hangover(core, 0)
+    core.write(CTRL, REACQ_EN | SOLVE)
+    core.settle()
+    for _ in range(model.ROWS - 2):
+        beat(core, quiet(rng), quiet(rng))
+    assert flags_of(core, [(2047, 0)] * 2, transmit=(9, 9)) == [1, 1]
+    assert core.state == "solving" and not core.pending
+    taps = list(core.taps)
+    assert flags_of(core, [(2047, 0), (0, 0), (0, 0)]) == [1, 0, 0]
+    assert core.pending and core.taps == taps
+    core.idle(model.STATUS_SETTLE_CYCLES)
+    core.settle()
+    core.idle(model.STATUS_SETTLE_CYCLES)
+    assert core.read(STATUS)[0] == model.PENDING
+    beat(core, (1, 1), (1, 1))
+    assert core.state == "filling" and core.fill_set == 1 and not core.pending
+
+
+def test_beats_late_in_a_solve_are_refused():
+    rng = random.Random(61)
+    for late in ("cycles", "apb"):
+        core = settled(SWEEPS=1)
+        core.write(CTRL, REACQ_EN | SOLVE)
+        core.settle()
+        for _ in range(model.ROWS):
+            beat(core, quiet(rng), quiet(rng))
+        assert core.state == "solving"
+        if late == "cycles":
+            for _ in range(model.SOLVE_QUIET_CYCLES // 4 - 1):
+                beat(core, quiet(rng), quiet(rng))
+        else:
+            core.read(GUARD)
+        with pytest.raises(UnpredictableError):
+            beat(core, quiet(rng), quiet(rng))
+
+
+def test_core_reset_clears_the_hold():
+    core = settled()
+    set_hangover(core, 15)
+    flags_of(core, [(2047, 0), (0, 0)])
+    core.idle(model.DRAIN_CYCLES)
+    core.core_reset()
+    assert core.hangover() == 4 and core.age == model.AGE_LIMIT and not core.last_flag
+    assert core.read(GUARD)[0] == 0xF0010
+    core.settle()
+    assert flags_of(core, [(0, 0)] * 3 + [(2047, 0)] + [(0, 0)] * 16) == [0] * 3 + [1] * 16 + [0]
+
+
+def test_apb_reset_keeps_the_hold():
+    core = settled()
+    set_hangover(core, 15)
+    flags_of(core, [(2047, 0)] + [(0, 0)] * 3)
+    core.apb_reset()
+    core.write(GUARD, 6 << model.HANGOVER_SHIFT, strobe=0x4)
+    assert core.read(GUARD)[0] == 0x60010
+    core.settle()
+    assert flags_of(core, [(0, 0)] * 5) == [1, 1, 1, 0, 0]
+
+
+# Generated cases
+
+@pytest.mark.parametrize("release", model.RELEASES)
+@pytest.mark.parametrize("taps", ALL_TAPS)
+def test_cases_build_at_every_tap_count(taps, release):
+    cases = make_cases.build(taps, release)
+    names = RELEASE_1_0_CASES + (HANGOVER_CASES if release == "1.1" else [])
+    assert [case.name for case in cases] == names
     for case in cases:
         assert case.beats < 3000
         assert case.lines[-1] == "f000000000000000"
@@ -591,22 +932,29 @@ def test_cases_build_at_every_tap_count(taps):
         assert int(case.lines[-3][:1], 16) == make_cases.READ
 
 
-def test_generator_is_deterministic():
-    first = make_cases.build(16)
-    second = make_cases.build(16)
+@pytest.mark.parametrize("release", model.RELEASES)
+def test_generator_is_deterministic(release):
+    first = make_cases.build(16, release)
+    second = make_cases.build(16, release)
     for a, b in zip(first, second):
         assert a.lines == b.lines and a.expected == b.expected
 
 
-def replay(lines, expected, taps):
+def test_release_1_0_cases_use_no_new_command():
+    for case in make_cases.build(20, "1.0"):
+        assert not any(line[:1] == "a" for line in case.lines), case.name
+
+
+def replay(lines, expected, taps, release):
     """Decodes a case as the testbench does and checks it against a fresh model."""
-    core = ApoldaModel(taps)
+    core = ApoldaModel(taps, release)
     outputs = iter(expected)
     for line in lines:
         word = int(line, 16)
         opcode = word >> 60
         gap = (word >> 52) & 0xFF
         error = (word >> 48) & 1
+        strobe = (word >> 44) & 0xF
         address = (word >> 32) & 0xFFF
         low = word & 0xFFFFFFFF
         if opcode == make_cases.BEAT:
@@ -619,6 +967,9 @@ def replay(lines, expected, taps):
             core.rx_only(word & 0xFFFFFF, gap)
         elif opcode == make_cases.WRITE:
             assert core.write(address, low) == error
+        elif opcode == make_cases.WRITE_STROBE:
+            assert strobe != 0xF
+            assert core.write(address, low, strobe) == error
         elif opcode == make_cases.READ:
             assert core.read(address) == (low, error)
         elif opcode == make_cases.SETTLE:
@@ -643,11 +994,14 @@ def read_hex(path):
     return text[0], [line for line in text if line and not line.startswith("//")]
 
 
-def test_committed_cases_replay():
-    commands = sorted(glob.glob(os.path.join(CASE_FOLDER, "*.cmd.hex")))
-    assert len(commands) == 6
+@pytest.mark.parametrize("release", model.RELEASES)
+def test_committed_cases_replay(release):
+    commands = sorted(glob.glob(os.path.join(CASE_FOLDERS[release], "*.cmd.hex")))
+    names = RELEASE_1_0_CASES + (HANGOVER_CASES if release == "1.1" else [])
+    assert sorted(os.path.basename(path)[:-len(".cmd.hex")] for path in commands) == sorted(names)
     for path in commands:
         header, lines = read_hex(path)
         _, expected = read_hex(path.replace(".cmd.hex", ".exp.hex"))
         taps = int(header.split("TAPS = ")[1].split(",")[0])
-        replay(lines, expected, taps)
+        assert ("release 1.1" in header) == (release == "1.1")
+        replay(lines, expected, taps, release)
