@@ -346,8 +346,8 @@ Port timing
 The budgets are set for setup at SS, and the same input and output delays hold at TT and FF.
 They count from the mean clock arrival at the block's registers, not from the clock pin
 (design review, R10). The minimum of 0 on each port assumes that the top-level registers on the
-other side are clocked at that mean arrival, as balanced clocking gives. The port registers of ``rx_*``,
-``tx_*`` and ``out_*`` are fixed within 4 um of their pins. Every input was timed as driven by a
+other side are clocked at that mean arrival, as balanced clocking gives. The port registers of
+``rx_*``, ``tx_*`` and ``out_*`` are fixed within 4 um of their pins. Every input was timed as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as loading 3 fF, in both modes, clocks included. A
 top-level driver or load far from these changes the slack and should be timed with the views.
 
@@ -359,57 +359,199 @@ top-level driver or load far from these changes the slack and should be timed wi
      - clock
      - outside the block, max / min
      - inside the block at SS
-     - routed slack, SS setup / FF hold
    * - receive samples
      - ``rx_tvalid``, ``rx_tdata``
      - ``core_clk``
      - input 375 / 0 ps
      - 941 - 375 - 30 = 536 ps
-     - +297.0 / +16.9 ps
    * - transmit reference
      - ``tx_tvalid``, ``tx_tdata``
      - ``core_clk``
      - input 470 / 0 ps
      - 941 - 470 - 30 = 441 ps
-     - +205.9 / +20.3 ps
    * - cancelled samples
      - ``out_tvalid``, ``out_tdata``, ``out_tuser``
      - ``core_clk``
      - output 425 / 0 ps
      - 941 - 425 - 30 = 486 ps
-     - +312.1 / +47.1 ps
    * - APB requests
      - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``
      - ``pclk``
      - input 4,000 / 0 ps
      - 10,000 - 4,000 - 300 = 5,700 ps
-     - +5,116.5 / +16.5 ps
    * - APB responses
      - ``pready``, ``prdata``, ``pslverr``
      - ``pclk``
      - output 4,000 / 0 ps
      - 5,700 ps
-     - +5,456.1 / +72.7 ps
    * - core reset
      - ``core_rst_n``
      - none
-     - ``set_max_delay`` 941 ps to its synchronizers, no hold check
+     - ``set_max_delay -ignore_clock_latency`` 941 ps to its synchronizers, no hold check
      -
-     - +924.0 ps, setup only
    * - APB reset
      - ``presetn``
      - none
-     - ``set_max_delay`` 10 ns to its synchronizers, no hold check
+     - ``set_max_delay -ignore_clock_latency`` 10 ns to its synchronizers, no hold check
      -
-     - +9,982.3 ps, setup only
 
-The routed slack is the worst over the interface's ports of the flat routed block, from
-``make views`` of the clean build of ``6b48207`` (``port_slacks.csv``, see Hand-off views).
-``pprot`` drives no logic in the block and has no slack. The sign-off report gives no list by
-port, only the worst cases below. It resolves the budgets to other reference registers than
-``make views`` does, and where both report the same port they differ by up to 14 ps
-(``out_tdata[9]`` setup at SS is +326.3 ps in the sign-off and +312.1 ps in the views). In
-mode ``shift`` every data port has 2,000 / 0 ps against ``scan_clk`` (see Scan).
+``pprot`` drives no logic in the block and has no slack. In mode ``shift`` every data port has
+2,000 / 0 ps against ``scan_clk`` (see Scan).
+
+The figures to use at the top level are those with every budget counted from the clock edge at
+the block's clock pin plus the block's mean clock arrival, which is what the budgets say. At that
+reference the flat routed block and its Liberty model agree within 0.9 ps at every one of the
+1,224 port checks (both modes, SS and FF), and OpenROAD's timer gives the same model figures as
+the router's to 0.01 ps. ``make views`` measures the mean arrivals on the flat block under the
+constraints as written and writes them into a constraints file for each model
+(``apolda_sic_func_ss.sdc`` beside ``apolda_sic_func_ss.lib``, and so on).
+
+.. list-table:: Mean clock arrival at the registers, clock driven by ``BUFx2_ASAP7_75t_R``, ``make views`` of the release 1.0 build (commit ``8512620``)
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS
+     - FF
+   * - ``core_clk``
+     - ``func``
+     - 333.1 ps
+     - 195.8 ps
+   * - ``pclk``
+     - ``func``
+     - 331.6 ps
+     - 196.7 ps
+   * - ``scan_clk``
+     - ``shift``
+     - 338.4 ps
+     - 199.1 ps
+
+The sign-off run, and ``make views`` under the constraints as written, hang each budget on the
+register that the budget helper finds nearest the mean instead (``at_mean_arrival``, a
+``-reference_pin``). The neighbour's clock then arrives with that register's early and late
+arrival, and the two timers treat an output budget's reference pin in opposite ways, so the
+three sets of figures differ. The table gives the worst port of each interface. Flat and model
+at the mean come from ``port_slacks.csv`` of ``make views`` with the views scripts of this
+revision on the release 1.0 build (commit ``8512620``), and the sign-off figures from the release
+run on the same build.
+
+.. list-table:: Worst port slack in mode ``func``, SS setup / FF hold, ps
+   :header-rows: 1
+
+   * - interface
+     - sign-off, release run
+     - ``make views``, flat, as written
+     - ``make views``, flat at the mean
+     - ``make views``, model at the mean
+   * - receive samples
+     - +298.5 / +19.5
+     - +297.0 / +16.9
+     - +325.9 / +32.8
+     - +325.9 / +32.9
+   * - transmit reference
+     - +211.0 / +20.4
+     - +205.9 / +20.3
+     - +234.8 / +36.2
+     - +234.8 / +36.2
+   * - cancelled samples
+     - +326.3 / +53.7
+     - +312.1 / +47.1
+     - +295.6 / +38.4
+     - +295.0 / +38.2
+   * - APB requests
+     - +5,130.4 / +21.2
+     - +5,116.5 / +16.4
+     - +5,146.2 / +34.4
+     - +5,146.1 / +34.4
+   * - APB responses
+     - +5,467.9 / +74.0
+     - +5,456.1 / +72.7
+     - +5,435.8 / +57.0
+     - +5,435.2 / +57.0
+   * - ``core_rst_n``, SS setup only
+     - +924.3
+     - +924.0
+     - +924.0
+     - +923.9
+   * - ``presetn``, SS setup only
+     - +9,981.8
+     - +9,982.2
+     - +9,982.2
+     - +9,982.1
+
+We traced the differences on single paths. On ``core_clk`` at SS the reference register of the
+views (``u_cancel_filter.group_lane[0].u_multiplier.p_im[29]``) is clocked at 304.1 ps early and
+362.0 ps late, against a mean of 333.1 ps.
+
+- Inputs as written are launched at the reference register's late arrival for setup and at its
+  early arrival for hold, so both checks lose 29 to 30 ps at SS and 16 to 18 ps at FF against
+  the mean. Both timers do this. They still differ by up to 15 ps on inputs (``pwrite`` hold at
+  SS, +58.2 ps in the views as written against +73.1 ps in the sign-off timer), because the
+  router's timer takes the inputs of a gate that carry the same signal as switching together.
+  At SS that makes the root clock muxes, whose clock drives two inputs each, 3.5 ps
+  (``core_clk``) and 6.1 ps (``pclk``) slower late, and the gate that ``pwrite`` drives on
+  several inputs 7.9 ps faster early.
+- For outputs the router's timer captures at the reference register's early arrival for setup
+  and its late arrival for hold, and then credits the clock reconvergence pessimism of the tree
+  that the launching register shares with the reference register (45.4 ps for ``out_*`` at SS,
+  which share the trunk's east branch and the root buffer of the tree below it). The
+  neighbour's register shares no part of the block's tree, so that credit is optimistic.
+- The sign-off timer (OpenSTA) captures an output at the reference register's late arrival for
+  setup and its early arrival for hold, without any credit. At ``out_tdata[9]`` (SS setup) the
+  neighbour's edge is 360.7 ps in the sign-off, 304.1 + 45.4 = 349.5 ps in the views as
+  written, and 333.1 ps at the mean, which gives +326.3, +312.1 and +295.6 ps. Of the 14.2 ps
+  between the first two, 11.1 ps come from that edge and 3.1 ps from the launch, mostly the
+  clock mux. The other reference register that the sign-off picks accounts for 0.7 ps, and the
+  two extractions for less than 1 ps.
+- Where the launching register shares little of the tree with the reference register, the two
+  timers differ by the reference register's whole early-to-late spread. In mode ``shift`` at SS
+  the APB responses read +7,522.0 ps in the sign-off and +7,462.5 ps in the views as written,
+  59.5 ps apart, and +7,488.6 ps at the mean.
+
+In mode ``shift`` the model and the flat block at the mean agree within 0.8 ps. The smallest
+hold slack there is +30.4 ps (``scan_in`` at FF) and the smallest setup slack +7,103.3 ps
+(``paddr`` at SS).
+
+The resets are the one place where the models themselves were wrong. The router folds the
+synchronizers' clock latency into the model's check of ``core_rst_n`` and ``presetn`` and writes
+it as a setup check, while the constraints bound both ports by ``set_max_delay
+-ignore_clock_latency``. Under that bound the release 1.0 models read 151 to 300 ps more slack
+than the block (``core_rst_n`` in mode ``func`` at SS, +1,220.2 ps against +924.0 ps). ``make
+views`` now writes these checks as recovery checks without the latency, from the slack that the
+block has under the bound, and they agree with the flat block within 0.1 ps. The release 1.0
+views also compared the model in a wrapper under the constraints as written. There the budget
+helper finds no register and counts from the clock pin, while the model carries the whole clock
+latency, so every port differed by 174 to 362 ps. The comparison at the mean replaces it.
+
+To time a model at the top level:
+
+- Load one mode at one corner, with the constraints file of that model. It holds the block's
+  clocks, drivers, loads, derates, case analysis and exceptions as written, less the SRAM
+  derates, whose cells are inside the model. Each port budget stands as a plain delay from the
+  clock edge at the block's pin, the mean arrival included (the title line gives it). ``apolda_sic.func.resolved.sdc`` and ``apolda_sic.shift.resolved.sdc`` name
+  registers inside the block and serve only the routed netlist with its SPEF.
+- The models carry the clock latency in their arcs and give their delays without derates, while
+  their setup, hold and recovery checks already hold the block's 5% derates. Apply the block's
+  ``set_timing_derate -early 0.95`` and ``-late 1.05`` to the model instance (cells and wires, not
+  checks), as its constraints file does. Without them ``out_tdata[9]`` arrives 24.8 ps early at
+  SS (496.8 against 521.6 ps from the clock pin).
+- Keep ``set_max_delay -ignore_clock_latency`` for the reset inputs, which the models time as
+  recovery checks.
+
+``port_slacks.csv`` lists every port in both modes at SS and FF, under the constraints as
+written (``flat_written_ps``) and at the mean (``flat_ps``, ``model_ps``), with the model's slack
+minus the flat one. ``make views`` fails where the two differ at a port by more than 3 ps
+(``PORT_TOLERANCE``), or where only one of them times a port. ``make port-check-fails`` runs that
+comparison on a copy of the model's slacks with ``out_tdata[9]`` 10 ps late at SS and
+``presetn`` missing at FF in mode ``shift``, and it failed on both. The release 1.0 models fail
+it too, on the two resets.
+
+We did not time the models at TT, for which no views are written, nor a top level with the
+routed netlist and SPEF. The sign-off report lists an input port's slack only where the port is
+the worst start of an endpoint. We therefore re-timed the release run's layout and parasitics in
+OpenROAD under the constraints as written. In mode ``func`` that gave every output slack of the
+report to 0.01 ps and the same worst input slack for each interface as the table above. The
+release run's own worst port checks, TT included, follow.
 
 .. list-table:: Port checks in the whole sign-off run of commit ``6b48207``
    :header-rows: 1
@@ -446,63 +588,6 @@ mode ``shift`` every data port has 2,000 / 0 ps against ``scan_clk`` (see Scan).
      - ``func``, SS
      - +924.3 ps
      - from ``core_rst_n``
-
-The Liberty model timed alone in a wrapper, under the functional constraints as written, gives
-very different port slacks from the flat block. The table gives the model's slack minus the
-flat slack in the same ``make views`` run of ``6b48207``, rounded to 1 ps. Within a row the
-ports agree to 1 ps except where a range is given (``port_slacks.txt`` lists every port that
-differs by more than 5 ps).
-
-.. list-table:: Model slack minus flat slack, ``make views`` of the clean build of ``6b48207``
-   :header-rows: 1
-
-   * - ports
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - ``rx_*``, ``tx_*``
-     - +362 ps
-     - -304 ps
-     - +212 ps
-     - -180 ps
-   * - APB requests
-     - +361 ps
-     - -302 ps
-     - +214 ps
-     - -179 ps
-   * - ``out_*``
-     - -350 ps
-     - +316 ps
-     - -205 ps
-     - +187 ps
-   * - APB responses
-     - -353 ps
-     - +311 ps
-     - -213 to -209 ps
-     - +181 to +184 ps
-   * - ``core_rst_n``, ``presetn``
-     - +296, +300 ps
-     -
-     - +174, +178 ps
-     -
-
-Three causes were found. The flat run hangs each port budget on a register near the mean clock
-arrival (the budget's reference pin), so the budget starts at that register's clock latency,
-early for hold and late for setup. The wrapper has no registers and starts the budgets at the
-ideal clock edge at the port, while the model carries the clock latency inside its arcs. On
-the views of ``c4be48a`` this accounted for the input differences to within about 1 ps. The run
-of ``6b48207`` does not report the reference register's own latency. On outputs the flat run
-also credits clock reconvergence pessimism on the clock path that the launching register shares
-with the reference register, which the model cannot do. The resets are timed by
-``set_max_delay -ignore_clock_latency``, which drops the synchronizer's clock latency in the
-flat run, while the model has folded that latency into its setup arc.
-
-The top level must therefore time the model with budgets counted from the block's clock pin
-plus the block's insertion delay (the mean arrivals under Clocks), not under the block's own
-constraints unchanged. Timed alone under the functional constraints as written, the model
-reports misses that the block does not have. Every data input fails hold, by up to 256 ps at
-SS, and the ``out_*`` ports fail setup at SS by up to 38 ps (``out_tdata[9]``).
 
 None of the streams has a ``tready``. The downstream logic must take every cycle in which
 ``out_tvalid`` is 1, and the block drops, and counts in ``DROPS``, any beat that arrives within

@@ -1,4 +1,4 @@
-"""Liberty model of apolda_sic from the timing model the router wrote: own title line, area and leakage."""
+"""Liberty model of apolda_sic from the timing model the router wrote: own title line, area, leakage and reset checks."""
 
 import argparse
 import re
@@ -13,11 +13,90 @@ def read_figures(path):
         for line in lines:
             words = line.split()
             if words:
-                figures[words[0]] = words[1:]
+                figures.setdefault(words[0], []).append(words[1:])
     return figures
 
 
-def convert(text, area, leakage_pw):
+def group_end(text, start):
+    """The index just past the brace that closes the group whose opening brace is at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError("a group is not closed")
+
+
+def template_axes(body):
+    """{template: (related axis, first related index, first constrained index)} of the constraint templates."""
+    axes = {}
+    for match in re.finditer(r'lu_table_template\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', body):
+        variables = dict(re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", match.group(2)))
+        indices = dict(re.findall(r'index_(\d)\s*\(\s*"([^"]*)"\s*\)', match.group(2)))
+        if sorted(variables.values()) != ["constrained_pin_transition", "related_pin_transition"]:
+            continue
+        related = 0 if variables["1"] == "related_pin_transition" else 1
+        firsts = [float(indices[str(axis + 1)].split(",")[0]) for axis in (related, 1 - related)]
+        axes[match.group(1)] = (related, *firsts)
+    return axes
+
+
+def without_clock_latency(body, port, clock_pin, check_ps):
+    """Rewrite the port's setup checks against clock_pin as recovery checks that hold no clock latency.
+
+    Every value takes the constrained-slew dependence of the zero related slew, and all values move by
+    one amount, so that the worst check at zero slews equals check_ps."""
+    pin = re.search(rf'^\s*pin\s*\(\s*"?{re.escape(port)}"?\s*\)\s*\{{', body, re.M)
+    if not pin:
+        raise ValueError(f"no pin {port}")
+    pin_end = group_end(body, pin.end() - 1)
+    axes = template_axes(body)
+    groups = []
+    for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body[pin.start():pin_end]):
+        start = pin.start() + timing.start()
+        end = group_end(body, pin.start() + timing.end() - 1)
+        group = body[start:end]
+        if re.search(rf'related_pin\s*:\s*"{re.escape(clock_pin)}"\s*;', group) and \
+                re.search(r"timing_type\s*:\s*setup_rising\s*;", group):
+            groups.append((start, end))
+    if len(groups) != 1:
+        raise ValueError(f"expected one setup check of {port} against {clock_pin}, found {len(groups)}")
+    start, end = groups[0]
+    group = body[start:end]
+
+    tables = []
+    for table in re.finditer(r'(rise|fall)_constraint\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*values\s*\((.*?)\)\s*;\s*\}', group, re.S):
+        if table.group(2) not in axes:
+            raise ValueError(f"{port}: template {table.group(2)} is not a related and constrained slew table")
+        related, first_related, first_constrained = axes[table.group(2)]
+        if first_related != 0 or first_constrained != 0:
+            raise ValueError(f"{port}: template {table.group(2)} does not start at zero slew")
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', table.group(3))]
+        base = rows[0] if related == 0 else [row[0] for row in rows]
+        tables.append((table, related, rows, base))
+    if not tables:
+        raise ValueError(f"{port}: no constraint table against {clock_pin}")
+    shift = check_ps - max(base[0] for _, _, _, base in tables)
+
+    pieces = []
+    last = 0
+    for table, related, rows, base in tables:
+        if related == 0:
+            values = [[value + shift for value in base] for _ in rows]
+        else:
+            values = [[base[row] + shift] * len(rows[row]) for row in range(len(rows))]
+        text = ",\\\n ".join('"' + ",".join(f"{value:.2f}" for value in row) + '"' for row in values)
+        pieces += [group[last:table.start(3)], text]
+        last = table.end(3)
+    pieces.append(group[last:])
+    group = re.sub(r"timing_type\s*:\s*setup_rising\s*;", "timing_type : recovery_rising;", "".join(pieces))
+    return body[:start] + group + body[end:]
+
+
+def convert(text, area, leakage_pw, max_delay_checks=()):
     lines = text.splitlines(keepends=True)
     # the writer's banner names the tool and its build, and a date would differ in every build
     lines = [line for line in lines if not re.match(r"\s*/\*\s*generated-by:", line)]
@@ -39,6 +118,8 @@ def convert(text, area, leakage_pw):
         count=1,
         flags=re.M,
     )
+    for port, clock_pin, bound, slack in max_delay_checks:
+        body = without_clock_latency(body, port, clock_pin, float(bound) - float(slack))
     return HEADER + body
 
 
@@ -47,16 +128,17 @@ def main():
     parser.add_argument("model", help="Liberty as write_timing_model wrote it")
     parser.add_argument("output")
     parser.add_argument("--outline", required=True, help="outline figures written by flow/views.tcl")
-    parser.add_argument("--figures", required=True, help="leakage written by flow/views_timing.tcl")
+    parser.add_argument("--figures", required=True, help="leakage and max-delay checks written by flow/views_timing.tcl")
     args = parser.parse_args()
 
     # The cell's area is the L's, not the sum of its cells, so that a floorplan counts the notch as free.
-    area = read_figures(args.outline)["l_area"][0]
-    leakage_w = float(read_figures(args.figures)["leakage_w"][0])
+    area = read_figures(args.outline)["l_area"][0][0]
+    figures = read_figures(args.figures)
+    leakage_w = float(figures["leakage_w"][0][0])
     leakage_pw = f"{float(f'{leakage_w * 1e12:.6g}'):.0f}"
     with open(args.model) as source:
         try:
-            text = convert(source.read(), area, leakage_pw)
+            text = convert(source.read(), area, leakage_pw, figures.get("max_delay_check", []))
         except ValueError as fault:
             print(f"views_liberty: {args.model}: {fault}", file=sys.stderr)
             return 1

@@ -21,8 +21,18 @@ if {$top eq "flat"} {
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-foreach clock {core_clk pclk} {
-    puts "$top: mean arrival of $clock at the registers [format %.1f [mean_clock_arrival $clock]] ps"
+
+# The flat session under the constraints as written measures the mean clock arrivals, and hands them
+# and the constraints as it holds them to the model's constraints (flow/views_ports.py budgets).
+if {[info exists ::env(VIEW_MEANS)]} {
+    set out [open $::env(VIEW_MEANS) w]
+    foreach clock [all_clocks] {
+        set mean [mean_clock_arrival [get_name $clock]]
+        puts $out "[get_name $clock] [format %.3f $mean]"
+        puts "$top: mean arrival of [get_name $clock] at the registers [format %.1f $mean] ps"
+    }
+    close $out
+    write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
 }
 
 # Inputs start paths and outputs end them. Ports held by case analysis have none and are left out.

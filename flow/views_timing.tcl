@@ -35,13 +35,38 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# The constraints as the top level reads them, with every budget's reference pin resolved, so
-# that they need nothing that the project's constraints source.
-if {$::env(VIEW_SDC_OUT) ne ""} {
-    write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
-}
+# The constraints as the timer holds them, with every budget's reference pin resolved, so that
+# they need nothing that the project's constraints source.
+write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
 
 write_timing_model -library_name apolda_sic_${mode}_${corner} $::env(VIEW_MODEL)
+
+# Asynchronous inputs bounded by set_max_delay -ignore_clock_latency. The model folds the clock
+# latency of their synchronizers into its checks, which would hand a top level that latency as
+# margin, so flow/views_liberty.py takes it out again. With no driver and an ideal clock pin here,
+# the bound less the slack is what the model's check should be at zero slews.
+set written [open $::env(VIEW_SDC_OUT)]
+set sdc [string map [list "\\\n" " "] [read $written]]
+close $written
+set bounded {}
+foreach {line from bound} [regexp -all -inline -line {^set_max_delay -ignore_clock_latency\s+-from (.*\])\s+([-0-9.]+)$} $sdc] {
+    if {[regexp {\s-(rise_|fall_)?(to|through)\s} $from]} continue
+    foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
+        lappend bounded $port $bound
+    }
+}
+set checks {}
+foreach {port bound} $bounded {
+    foreach clock [all_clocks] {
+        tee -variable text -quiet [list report_checks -from [get_ports $port] -to $clock -path_delay max \
+            -format slack_only -digits 3]
+        set slacks [regexp -all -inline -line {^\S.*?\s+(-?[0-9.]+)$} $text]
+        if {![llength $slacks]} continue
+        set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]]
+        set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
+        lappend checks "max_delay_check $port $clock_pin $bound $worst"
+    }
+}
 
 # leakage of the whole block, for the model
 tee -variable power -quiet { report_power -digits 6 }
@@ -50,6 +75,7 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $power -> leakage]} {
 }
 set out [open $::env(VIEW_FIGURES) w]
 puts $out "leakage_w $leakage"
+puts $out [join $checks \n]
 close $out
 puts "$mode $corner: leakage $leakage W"
 report_worst_slack -max -digits 1
