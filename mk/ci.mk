@@ -5,7 +5,7 @@
 include tools/eqcheck.mk
 
 CI_DIR   := build/ci
-CI_STEPS := function mutant-proof ram-enables model cases flow equivalence early floorplan floorplan-fails
+CI_STEPS := function function-hangover mutant-proof ram-enables model cases flow equivalence early floorplan floorplan-fails
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -37,6 +37,11 @@ ci:
 # RTL checks of the sign-off command: lock, design, testbench, mutants and coverage (from RTL freeze on)
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function
+
+# The same checks on release 1.1, the patched copy of the RTL and testbench
+ci-function-hangover:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-hangover
 
 # The two mutants that the testbench cannot see, each with its bad-input run
 ci-mutant-proof:
