@@ -29,8 +29,18 @@ proc find_net {name} {
     return $net
 }
 
+# Instances read from Verilog keep the escapes of their bus brackets, so new ones get them too,
+# or the DEF and SPEF would name them differently.
+proc db_name {name} {
+    regsub -all {([][])} $name {\\\1} escaped
+    return $escaped
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "eco: no instance $name"
     }
@@ -48,6 +58,7 @@ proc new_inst {name master_name} {
     if {$master eq "NULL"} {
         error "eco: no cell $master_name"
     }
+    set name [db_name $name]
     if {[$::block findInst $name] ne "NULL"} {
         error "eco: instance $name exists already"
     }

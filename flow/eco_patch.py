@@ -673,12 +673,25 @@ def main():
                            "clock": layout.pins[neighbour]["CLK"], "scan_enable": layout.pins[neighbour]["SE"],
                            "place": position[name], "qn_net": qn_nets[key]}
 
-    # scan insertion: the new flops of each chain go in one run after the link nearest to them
+    # Scan insertion: a new flop joins a chain of its own clock root, the shortest one, so that the
+    # chains stay within one flop of each other, and among equal ones the chain that passes nearest.
+    # The new flops of each chain then go in one run after the link nearest to them.
+    roots_of_chain = defaultdict(set)
+    for index, names in chains.items():
+        for name in names:
+            roots_of_chain[index].add(region(name)[1])
+    lengths = {index: len(names) for index, names in chains.items()}
     additions = defaultdict(list)
-    for key, plan in flop_plans.items():
-        chain = chain_of.get(plan["neighbour"], (None,))[0]
-        if chain is None:
-            fail(f"{plan['neighbour']} is in no scan chain")
+    for key in sorted(flop_plans):
+        plan = flop_plans[key]
+        root = region(plan["neighbour"])[1]
+        candidates = [index for index in sorted(chains) if roots_of_chain[index] == {root}]
+        if not candidates:
+            fail(f"no scan chain holds only flops of the clock root of {key}")
+        shortest = min(lengths[index] for index in candidates)
+        chain = min((index for index in candidates if lengths[index] == shortest),
+                    key=lambda index: min(math.dist(places[name], plan["place"]) for name in chains[index]))
+        lengths[chain] += 1
         additions[chain].append(key)
     scan_links = []
     for chain, keys in sorted(additions.items()):
