@@ -319,6 +319,165 @@ Set A's plain path already takes 183.7 ps, so it is not padded down to 180. The 
 is 350 ps of insertion, pin to every sink through the gates, and 80 ps of skew.
 ``pclk`` has its own small tree at the left edge.
 
+Insertion margin
+~~~~~~~~~~~~~~~~
+
+Release 1.0 meets the specification's 350 ps insertion limit by 3.2 ps. The clock check reads
+the latest core_clk sink at 346.8 ps at SS on extracted wires, the clock pin of
+``u_snapshot_unit.b_tx_low_word[4]``. The 98 registers below the set B gate are the 98 latest
+sinks (345.6 to 346.8 ps), and the 20 latest lie within 0.3 ps of each other on four of that
+tree's five leaf buffers. Arrivals are nominal, midway between early and late, as the check
+reports them, and were read at every cell of the path on the check's own extraction. The 20
+share one path down to the tree root:
+
+.. list-table:: Path to the latest sink at SS
+   :header-rows: 1
+
+   * - segment
+     - cells
+     - delay (ps)
+     - arrival (ps)
+   * - pin to trunk root
+     - port buffer BUFx2 (19.6 ps), root mux OA222x2 (40.4 ps)
+     - 62.5
+     - 62.5
+   * - trunk to the set B gate
+     - five BUFx12f: root, hub, north arm, solver and set B branch points
+     - 123.2
+     - 185.7
+   * - set B gate
+     - ICGx1
+     - 27.1
+     - 212.8
+   * - balance
+     - three BUFx2
+     - 68.3
+     - 281.1
+   * - tree root
+     - BUFx8, fanout 5
+     - 38.3
+     - 319.5
+   * - leaf and last wire
+     - BUFx12f, fanout 21
+     - 27.3
+     - 346.8
+
+Set B's own tree is shallow. With its three balance buffers taken out, its registers end at
+301.6 to 302.7 ps. The tree that sets the insertion is the solver's, with 4,004 registers under
+an ICGx4 and three buffer levels, 160 ps from the gate's clock pin to its latest register at
+338.5 ps. The balance in the clock tree stage adds BUFx2 steps at the root of every other tree
+until that tree ends within 10 ps of the solver tree's mean, as the placement estimate prices
+it. A step costs 17 to 30 ps, so a small tree can end well past that mean, and once routed, set
+A and set B moved another 4 to 5 ps past it. Set B ends 10.7 ps past the solver tree's mean of
+335.6 ps, set A (342.8 to 344.0 ps) 7.9 ps past it, and the ungated solver tap (338.6 to
+340.4 ps) 4.0 ps past it. The trunk adds to this, because the plan prices neither the port
+buffer nor the mux as built (30 ps planned), so the trunk root runs 33 ps behind the plan. Set
+A and set B keep no pads and arrive 6 to 7 ps late, and the solver keeps one of its two pads.
+
+We tried three kinds of change for a later release. The ECO trials take balance buffers out of
+the release's routed database, join each buffer's loads to its input net and route that net
+again (``global_route -start_incremental`` and ``-end_incremental``, then ``detailed_route``,
+as the ECO stage does). The flow trials run the stages from the clock tree to the final views
+again from the release's detailed placement, with an edited ``trunk_plan.csv``. The unchanged
+plan gives 346.8 ps again, so the trials compare directly with the release. Every layout was
+then read by the clock check (``checks/clock_targets.tcl``, which ``make clock-targets`` runs,
+with ``CLOCK_DEF`` and ``CLOCK_PLAN`` set to the trial's files). The worst setup and hold over
+SS and FF come from the extraction that the ECO stage uses, in func, for the ECO trials, and
+from the final stage's report for the flow trials.
+
+.. list-table:: Trials at SS, measured
+   :header-rows: 1
+
+   * - change
+     - latest sink (ps)
+     - skew (ps)
+     - gates against their plan (ps)
+     - setup / hold (ps)
+   * - release 1.0
+     - 346.8, set B registers
+     - 37.5
+     - -11.3 to +7.0
+     - 26.6 / 6.1
+   * - (a) one balance BUFx2 fewer at set B
+     - 344.0, set A registers
+     - 34.7
+     - as released
+     - 26.6 / 6.1
+   * - (a) one fewer at set B, set A and the solver tap
+     - 338.5, solver registers
+     - 29.2
+     - as released
+     - 26.6 / 6.1
+   * - (a) no balance at set B
+     - 344.0, set A registers
+     - 42.4
+     - as released
+     - 26.6 / 4.4
+   * - (b) solver gate planned one pad earlier (156.9 ps)
+     - 328.1, set B registers
+     - 35.0
+     - -11.1 to +7.0
+     - 34.8 / 13.0
+   * - (c) root buffer moved up to the hub, hub taken out
+     - 342.7, set B registers
+     - 37.4
+     - -18.2 to +2.5
+     - 29.3 / 8.7
+   * - (c) north arm straight from the root, its buffer at y = 45 um
+     - 338.2, set B registers
+     - 33.1
+     - -17.9 to +0.7
+     - 23.5 / 12.1
+   * - (b) and (c), solver gate planned at 137.0 ps with no pads
+     - 310.1, set B macros
+     - 40.1
+     - -17.9 to +0.3
+     - 28.4 / 12.5
+   * - (b) and (c), upper-leg gates planned with no pads (set A 165.8, set B 160.4, solver 137.0 ps)
+     - 305.7, set B registers
+     - 37.8
+     - -11.8 to +0.9
+     - 24.0 / 13.2
+
+(a) Rebuilding set B's tree with fewer levels, larger buffers or other cluster sizes does not
+help by itself, because the balance pads any small tree back up to the solver's. What helps is
+a balance that stops short. One step fewer at set B gains only 2.8 ps, since set A is next, and
+one fewer at each of the three overshooting trees gains 8.3 ps, down to the solver tree. The
+worst hold at FF into set B's macros (``wd_in``) falls to 12.9 ps, from over 16.7 ps, and from
+set A's registers from 16.2 to 12.2 ps, and the design's worst slacks stay as released. Taking
+all of set B's balance out costs skew, puts set B's macros 21 ps later, as the gate then drives
+the tree root directly, and brings the worst hold at FF to 4.4 ps. In the flow this means
+aiming the balance about 5 ps short of the solver tree's mean, since routing moves the small
+trees that much later.
+
+(b) Every tree follows the solver, so the solver gate's latency is what moves the insertion.
+Planned one pad earlier, the gate arrives at 160.1 ps (+3.2 ps against the new plan) and the
+latest sink at 328.1 ps, 18.7 ps earlier. The solver enable keeps 348.9 ps of setup and
+262.8 ps (SS) and 139.1 ps (FF) of hold.
+
+(c) The clock pin has little to give, and the specification fixes it at the bottom centre. It
+already sits below the north arm, so moving it along the bottom edge shortens the path to the
+solver gate by 14 um at most, about 1 ps at the plan's 0.075 ps/um (estimate). The root buffer
+has more. Moving it up to the hub gains only 4 ps, because the mux then drives 23 um of trunk
+and takes 49.6 ps. Taking the north arm straight from the root, with its buffer at mid height,
+reaches the solver branch point 27 ps earlier. With the plan unchanged, however, the pad trim
+kept pads for the solver and set B, so only 8.6 ps reached the latest sink, and set A, which
+has no pads, went to -17.9 ps against its plan. A faster root mux (an AO22x2 in the mux
+wrapper) would take about 10 ps off every sink by the cells' Liberty at 2 fF and 20 ps of input
+slew, an estimate that was not built.
+
+A later release would therefore rewrite the plan with the port buffer and the mux at their
+measured delays, take the north arm from the root, plan the upper-leg gates without pads, and
+aim the balance short of the solver tree. The last flow trial plans the upper-leg gates at the
+arrivals that the shorter arm gives and has everything but the balance change. It puts the
+latest sink at 305.7 ps with every gate within 11.8 ps of its plan. Set B's registers are again
+the latest there, 8.2 ps past the solver tree's mean, and a balance that stops short would
+leave the insertion at about 300 ps, where the solver tree and the west tap end (299.7 and
+300.6 ps, estimate). The SLVT share of the flow trials was 2.7 to 5.0%, against 1.9% in the
+release, since repair chose differently. No trial was run through sign-off, the ECO trials were
+neither filled nor checked for DRC and were timed in func only, and the hand-off views were not
+written for any of them.
+
 Power grid
 ----------
 
