@@ -819,6 +819,35 @@ In the workload set A and the matrix SRAM come to about 5.6 mW each, and set B's
 which stay idle, to 3.1 mW each (the sign-off's power by instance, with the 3.0 mW added). A
 workload that fills set B as well moves power and drop between the two sets.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``HANGOVER`` in ``GUARD`` bits 19:16 (see the interface specification,
+Registers), made as a functional ECO on the routed layout of release 1.0. For the top level the
+block is the same hard block. The outline, every pin shape and the pin order are unchanged, as
+the sign-off's frozen check shows, and the LEF abstract that ``make eco-views`` writes equals
+release 1.0's byte for byte (``cmp views/apolda_sic.lef views/hangover/apolda_sic.lef``). The
+clock trunk, its four gates and the trunk plan are unchanged. The release 1.1 views are built
+into ``build/eco/hangover/views/`` and committed under ``views/hangover/``.
+
+What the top level sees differently:
+
+- ``pwdata[16]`` to ``pwdata[19]`` and ``pstrb[2]`` are now read, each through a port buffer
+  of its own, so they load their nets like the other APB inputs. They were unconnected in
+  release 1.0.
+- The new read data of ``GUARD`` adds logic behind ``paddr``, ``pwrite`` and ``penable``. The
+  APB port slacks move by up to 40 ps (``paddr[4]`` setup at SS, +5.36 ns left against the
+  4.0 ns budget), and the other ports by less than 1 ps (``make views`` against ``make
+  eco-views`` of commit ``COMMIT``). Model and flat layout still agree within 0.73 ps.
+- The Liberty models change in their port tables and leakage by the few cells of the patch.
+- Software written for release 1.0 that writes ``GUARD`` as a whole word with bits 19:16 at 0
+  sets the hangover to 0. Write ``GUARD`` with ``pstrb[2]`` low, or with the wanted hangover
+  in bits 19:16 (the reset value is 4, which behaves as release 1.0).
+
+The routed latency of each gate is within 0.2 ps of release 1.0's, and the insertion delay
+(309.3 to 346.8 ps at SS) and skew (37.5 ps) are unchanged by the project clock check of the
+release 1.1 layout, so a top level balanced to release 1.0 needs no change.
+
 What the figures rest on
 ------------------------
 

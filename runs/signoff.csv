@@ -17,3 +17,21 @@ apolda_sic,solve_cycles_at_16_taps,38533.1
 apolda_sic,synth_cells,50241
 apolda_sic,timed_endpoints,34500
 apolda_sic,wire_length_um,319467
+apolda_sic_hangover,bench_cycles_per_sample,4
+apolda_sic_hangover,bench_latency_cycles,6
+apolda_sic_hangover,bench_solve_cycles,60208
+apolda_sic_hangover,bench_taps,20
+apolda_sic_hangover,cell_area_um2,8628.49
+apolda_sic_hangover,core_area_um2,36741.6
+apolda_sic_hangover,die_area_um2,37625.7
+apolda_sic_hangover,excepted_endpoints,210
+apolda_sic_hangover,exceptions,19
+apolda_sic_hangover,hold_slack_ns,0.00591
+apolda_sic_hangover,max_delays_ns,10.941
+apolda_sic_hangover,period_ns,0.941
+apolda_sic_hangover,power_mw,67.3753
+apolda_sic_hangover,setup_slack_ns,0.033612
+apolda_sic_hangover,solve_cycles_at_16_taps,38533.1
+apolda_sic_hangover,synth_cells,50240
+apolda_sic_hangover,timed_endpoints,34548
+apolda_sic_hangover,wire_length_um,321893
