@@ -262,6 +262,14 @@ An abort leaves the taps unchanged and counts ``ABORTS``. A completed solve coun
 the set's 512th beat is accepted to the cycle in which the last tap is written. The
 specification's limit is 45,000 cycles at 16 taps, scaled by ``(TAPS/16)^2``.
 
+The solver runs a fixed schedule, whatever the data and the beats, so every completed solve
+takes exactly
+
+   ``SOLVE_CYCLES = TAPS(TAPS+3)(512-TAPS)/4 + 20·TAPS + 28 + SWEEPS·TAPS^2``
+
+cycles. The first term is the forming passes and the last the sweeps. At 16 taps and 8
+sweeps this is 40,092 cycles, and at 20 taps 57,408 with one sweep and 60,208 with 8.
+
 Memories
 --------
 
@@ -295,6 +303,33 @@ idle.
 The transmit and receive macros of one half are enabled together, and the two halves of
 a set are not enabled at the same edge. At 20 taps and 8 sweeps, a solve enables the
 matrix macro for 230 writes and 3,220 reads.
+
+Clock regions
+~~~~~~~~~~~~~
+
+Four regions of the core run on gated copies of ``core_clk``, so that they draw clock
+power only while they have work. Every gated clock rises together with ``core_clk``, and
+each region is clocked at every edge while the core is in reset. Out of reset, a region's
+clock runs only at the edges below. The macros above take their region's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - edges with the clock running
+   * - LMS
+     - the LMS update pipeline
+     - Every edge while ``LMS_EN`` is 1 in the core, and at most 16 edges after it is
+       cleared, so that updates in flight complete.
+   * - set A, set B
+     - the set's four macros and the registers of their read data
+     - The edge that writes each beat of a fill into the set. Every edge while the set is
+       solved, from the edge after its close to the edge after the solve ends.
+   * - solver
+     - the reacquisition solver and the matrix macro
+     - Every edge while a set is solved, from the edge after its close to the edge after
+       the solve ends.
 
 Registers
 ---------
@@ -415,6 +450,11 @@ second rising edge of ``pclk`` after ``presetn`` rises, and an APB access whose 
 cycle follows that edge completes normally. While the register file is in reset,
 ``pready`` and ``pslverr`` are 0. A reset pulse of any length is seen by both domains.
 
+Each reset is asserted at once. The first clock edge of a domain after its reset input
+falls already finds that domain in reset. So an APB access whose setup cycle ``presetn``
+interrupts is lost, with ``pready`` and ``pslverr`` at 0 in the cycle after, and the
+register file holds its reset values.
+
 .. list-table::
    :header-rows: 1
 
@@ -456,6 +496,11 @@ Where requests meet
      - added to the reseeded tap
    * - beats during the reseed
      - an estimate may use some old and some new taps; which ones is not specified
+   * - beats after the reseed
+     - A beat accepted three or more cycles after the cycle in which the last tap is
+       written (the cycle that ``SOLVE_CYCLES`` counts to) uses only the new taps. When no
+       beat was accepted in the six cycles before that cycle, this holds from two cycles
+       after it.
    * - ``LMS_EN`` cleared with updates in flight
      - updates of beats accepted while it was 1 complete
    * - burst end or ``SOLVE`` during a fill or solve

@@ -345,6 +345,20 @@ def lms(taps, release="1.0"):
     case.settle()
     traffic(case, channel, 30, source=uniform)
 
+    case.note("core reset, STEP 0 on a quiet stream, so every update is the exact product")
+    case.idle(model.DRAIN_CYCLES)
+    case.core_reset()
+    case.settle()
+    quiet = random.Random(2020)
+    for _ in range(120):
+        send(case, channel, (quiet.randint(-3, 3), quiet.randint(-3, 3)),
+             (quiet.randint(-3, 3), quiet.randint(-3, 3)))
+
+    case.note("LMS off, the taps on full-scale traffic")
+    case.write(CTRL, 0)
+    case.settle()
+    traffic(case, channel, 100, source=uniform)
+
     case.finish()
     return case
 
@@ -482,8 +496,38 @@ def drops_and_pending(taps, release="1.0"):
     case.note("taps left as the first solve wrote them")
     traffic(case, channel, 100)
 
+    quiet = random.Random(5050)
+
+    case.note("core reset, then one sweep from zero taps on a quiet transmit")
+    case.idle(model.DRAIN_CYCLES)
+    case.core_reset()
+    case.settle()
+    quiet_solve(case, channel, quiet)
+
+    case.note("LMS on, then one sweep from its taps on a quiet transmit")
+    case.write(CTRL, LMS_EN)
+    case.settle()
+    traffic(case, channel, 200)
+    quiet_solve(case, channel, quiet)
+
     case.finish()
     return case
+
+
+def quiet_solve(case, channel, quiet, level=6):
+    """A SOLVE with LMS off, a fill with transmit parts within +-level, and traffic on the new taps.
+
+    The diagonal stays below 2^13, so every reciprocal is clamped at 2^21 - 1 and a row sum
+    that is a few LSBs off changes its tap.
+    """
+    case.write(CTRL, SOLVE)
+    case.settle()
+    send(case, channel, (quiet.randint(-level, level), quiet.randint(-level, level)))
+    while case.model.state == "filling":
+        send(case, channel, (quiet.randint(-level, level), quiet.randint(-level, level)))
+    case.settle_solve()
+    case.check_status()
+    traffic(case, channel, 200)
 
 
 def guard_band(case, channel):

@@ -31,6 +31,9 @@ module apolda_sic_tb;
   localparam int  STATUS_LAG_PCLK = 8;
   localparam int  SETTLE_TIMEOUT = 5000;
 
+  // No beat in this many cycles before a reseed's last tap write
+  localparam int QUIET_BEFORE_RESEED = 40;
+
   // Beats whose output may still leave after core_rst_n falls
   localparam int RESET_WINDOW = 3;
 
@@ -126,6 +129,12 @@ module apolda_sic_tb;
   bit     done = 1'b0;
   bit     trace = 1'b0;
 
+  // length of a completed solve, set closed to last tap written
+  function automatic longint schedule_cycles(input int tap_count, input int sweeps);
+    return longint'(tap_count) * (tap_count + 3) * (512 - tap_count) / 4 + 20 * tap_count + 28
+           + longint'(sweeps) * tap_count * tap_count;
+  endfunction
+
   task automatic fail(input string message);
     $display("BENCH FAIL [%s] cycle %0d: %s", test_name, core_edges, message);
     $finish;
@@ -151,9 +160,11 @@ module apolda_sic_tb;
           #(PCLK_PERIOD_NS / 2.0);
         end
       end
-      // scan_clk runs at its own period, unselected while scan_mode is 0
+      // scan_clk runs at its own period, unselected while scan_mode is 0. It rises half a
+      // nanosecond after the APB inputs change, so a pclk root that took it would sample them
+      // a cycle early.
       begin
-        #(3.3);
+        #(PCLK_PHASE_NS + APB_DRIVE_NS + 0.5);
         forever begin
           scan_clk = 1'b1;
           #(5.0);
@@ -196,6 +207,7 @@ module apolda_sic_tb;
   } beat_t;
 
   beat_t in_flight[$];
+  longint accept_edge_of [int];
 
   int     accept_serial = -1;
   longint accept_edge = -1;
@@ -267,6 +279,7 @@ module apolda_sic_tb;
       record.flag = hangover(raw);
       record.at_reset = 1'b0;
       in_flight.push_back(record);
+      accept_edge_of[record.serial] = record.sample_edge;
       raw_history <= '{raw, raw_history[0], raw_history[1], raw_history[2]};
       accept_serial <= accept_serial + 1;
       accept_edge <= core_edges + 1;
@@ -609,6 +622,38 @@ module apolda_sic_tb;
 
     // The next access then has its setup right after the second edge, the
     // first cycle in which the register file is out of reset.
+    @(posedge pclk);
+    @(negedge core_clk);
+  endtask
+
+  // presetn falls in the setup cycle of a write, which must then be lost
+  task automatic apb_write_cut_by_reset(input logic [11:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = data;
+    pstrb = 4'hF;
+    #(APB_DRIVE_NS);
+    presetn = 1'b0;
+    reset_image();
+    guard_belief = -1;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    penable = 1'b1;
+    @(negedge pclk);
+    if (pready !== 1'b0 || pslverr !== 1'b0)
+      fail($sformatf("write to 0x%03h cut by presetn in its setup cycle: pready %b, pslverr %b", address,
+                     pready, pslverr));
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    repeat (2) @(negedge pclk);
+    presetn = 1'b1;
     @(posedge pclk);
     @(negedge core_clk);
   endtask
@@ -1079,6 +1124,8 @@ module apolda_sic_tb;
     logic [31:0] status;
     logic [31:0] reference_cycles;
     logic [31:0] solve_cycles;
+    longint written;
+    int old_serial;
 
     start_watchdog(400000);
     start_up();
@@ -1116,6 +1163,10 @@ module apolda_sic_tb;
     apb_write(ADDR_STEP + 12'h2, 32'd9);
     check_image(" (pstrb and paddr[1:0])");
     if (image[1] != 32'h645 || image[2] != 32'd9) fail("bench image of GUARD or STEP is wrong");
+
+    // presetn in the setup cycle of a write, which is lost
+    apb_write_cut_by_reset(ADDR_GUARD, 32'h155);
+    check_image(" after presetn cut a write");
 
     // settings, then the LMS adapts
     apb_write(ADDR_CTRL, CTRL_LMS_EN);
@@ -1233,6 +1284,9 @@ module apolda_sic_tb;
     settle(2 * solve_limit);
     apb_check(ADDR_COUNTS, 32'h1, " after the solve of set A");
     apb_read(ADDR_SOLVE_CYCLES, reference_cycles);
+    if (reference_cycles != schedule_cycles(taps, 1))
+      fail($sformatf("SOLVE_CYCLES %0d for the solve of set A, the schedule gives %0d at one sweep",
+                     reference_cycles, schedule_cycles(taps, 1)));
 
     apb_write(ADDR_CTRL, CTRL_SOLVE);
     settle();
@@ -1262,10 +1316,24 @@ module apolda_sic_tb;
             fail($sformatf("STATUS read %0d after presetn is %02h, neither the reset copy nor set B solving",
                            i, status));
         end
+        written = accept_edge_of[first + 511] + longint'(reference_cycles);
+        while (core_edges + QUIET_BEFORE_RESEED + 4 < written) @(negedge core_clk);
         stream_stop = 1'b1;
       end
     join
+
+    // With no beat for a while before the last tap is written, the beat two cycles after it
+    // uses only the new taps, so it repeats one period later like every beat after it.
+    old_serial = accept_serial;
+    while (core_edges + 1 < written + 2) @(negedge core_clk);
+    stream(2 * PERIOD + 1);
     drain();
+    if (accept_edge_of[old_serial + 1] != written + 2)
+      fail($sformatf("the beat after the reseed was accepted %0d cycles after the last tap write, not 2",
+                     accept_edge_of[old_serial + 1] - written));
+    check_periodic(old_serial + 1 + PERIOD, old_serial + 1 + 2 * PERIOD, "beats from two cycles after the reseed");
+    if (output_of[old_serial] === output_of[old_serial + PERIOD])
+      fail("the reseed of set B left the output unchanged, the check is void");
     idle_cycles(256);
     settle(2 * solve_limit);
     check_image(" after presetn in the fill");
@@ -1295,7 +1363,14 @@ module apolda_sic_tb;
     stream(8 * PERIOD);
     check_moved(accept_serial, "LMS did not move the taps before the short reset");
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
+      // The last transfer before the reset carries SOLVE. Rounds 1 and 2 send it once and twice,
+      // so its request toggle is left at opposite values, and the core must not take it again.
+      repeat (round) begin
+        apb_write(ADDR_CTRL, CTRL_LMS_EN | CTRL_SOLVE);
+        settle();
+      end
+
       @(posedge pclk);
       #(APB_DRIVE_NS);
       @(negedge core_clk);
@@ -1517,7 +1592,9 @@ module apolda_sic_tb;
 
     apb_check(ADDR_COUNTS, 32'h0000_0001, " (one solve, no abort, discard or drop)");
     apb_read(ADDR_SOLVE_CYCLES, solve_cycles);
-    if (solve_cycles == 0) fail("SOLVE_CYCLES is 0 after a solve");
+    if (solve_cycles != schedule_cycles(taps, image[3]))
+      fail($sformatf("SOLVE_CYCLES %0d, the schedule gives %0d at %0d taps and %0d sweeps", solve_cycles,
+                     schedule_cycles(taps, image[3]), taps, image[3]));
 
     // residual: converged before the burst, and no step at the reseed
     reference = energy(first, 64);

@@ -3,7 +3,9 @@
 # We compare the block in a cycle view on core_clk. The regional clock gates become
 # enables, the flops outside KEPT become free inputs whose next state is compared, and the
 # SRAM macros are cut out with their pins compared. Each of these only adds behaviour, so a
-# proof of the miter holds for the block itself.
+# proof of the miter holds for the block itself in functional mode. scan_en is held at 0, as
+# the sign-off command holds it, because in scan shift the flops form chains that only the
+# netlist has.
 import fnmatch
 import json
 import os
@@ -11,20 +13,9 @@ import re
 
 from pyosys import libyosys as ys
 
-# The state that decides when the solver's tap read port is used: the solver's sequence
-# and tap copy, the snapshot sequencer (the solver clock runs while it solves) and the
-# gate enables. The read port's own index and data stay in both copies.
-KEPT = [
-    "u_reacq_solver.state",
-    "u_reacq_solver.load_index",
-    "u_reacq_solver.load_issued",
-    "u_reacq_solver.load_arrived",
-    "u_reacq_solver.tap_rd_index",
-    "u_reacq_solver.solve_finish",
-    "u_snapshot_unit.state",
-    "u_clock_sequencer.*",
-    "u_cancel_filter.tap_rd_data",
-]
+# Flops kept in both copies, from the mutation's own "Kept flops:" line. Each mutation keeps
+# the state that decides whether its change can reach a cut flop, an SRAM pin or an output.
+KEPT = os.environ.get("KEPT", "").split()
 
 MODELS = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_L.sv"]
 GATE_CELL = "\\ICGx1_ASAP7_75t_L"
@@ -92,6 +83,14 @@ def open_gates(module):
                                          f"{port.str()}, which the cycle view does not cover")
         print(f"miter: {gate.name.str()} enables {moved} cells")
         module.remove(gate)
+
+
+def hold_low(module, port):
+    """Drive an input port with 0 and take it off the port list."""
+    wire = module.wire(ident(port))
+    wire.port_input = False
+    module.connect(ys.SigSpec(wire), ys.SigSpec(ys.Const(0, wire.width)))
+    module.fixup_ports()
 
 
 def cut_flops(module, kept):
@@ -179,6 +178,8 @@ def drop_equal_compares(module):
 def main():
     root = os.environ.get("REPO", ".")
     out = os.environ["OUT"]
+    if not KEPT:
+        raise SystemExit("no kept flops given (KEPT)")
     files = json.load(open(os.path.join(root, "design.json")))["files"]
     models = " ".join(os.path.join(root, model) for model in MODELS)
     design = ys.Design()
@@ -191,6 +192,7 @@ def main():
         run(f"read_verilog -sv -lib {models}")
         run(f"read_slang -j 1 --top apolda_sic --ignore-assertions --single-unit {sources}")
         run("hierarchy -top apolda_sic; proc; flatten; memory; opt_clean")
+        hold_low(design.top_module(), "\\scan_en")
         open_gates(design.top_module())
         run("async2sync; opt_clean")
         cut_flops(design.top_module(), KEPT)

@@ -13,6 +13,8 @@ for tool in yosys yosys-abc patch timeout; do
     command -v $tool > /dev/null || { echo "PROOF FAIL: $tool not found"; exit 1; }
 done
 test -f "$patch_file" || { echo "PROOF FAIL: no mutation $patch_file"; exit 1; }
+kept=$(sed -n 's/^Kept flops: *//p' "$patch_file")
+[ -n "$kept" ] || { echo "PROOF FAIL: $patch_file has no 'Kept flops:' line"; exit 1; }
 
 # copies
 rm -rf "$out"
@@ -27,7 +29,7 @@ fi
 diff -ru "$out/gold/rtl" "$out/gate/rtl" > "$out/mutation.diff" || true
 
 # miter
-REPO=$repo GOLD=$out/gold GATE=$out/gate OUT=$out \
+REPO=$repo GOLD=$out/gold GATE=$out/gate OUT=$out KEPT="$kept" \
     timeout 600 yosys -q -l "$out/miter.log" -y checks/mutant_proofs/miter.py > "$out/miter.out" 2>&1 \
     || { tail -5 "$out/miter.out"; echo "PROOF FAIL: the miter was not built"; exit 1; }
 grep '^miter:' "$out/miter.out" || true
@@ -43,6 +45,19 @@ if grep -q '^Property proved' "$out/proof.log" && grep -q 'Verification of invar
     grep '^Invariant' "$out/proof.log"
     echo "PROOF PASS: $(basename "$patch_file") changes no output, no SRAM pin and no cut flop"
     exit 0
+fi
+
+# When correspondence leaves no register, PDR has nothing to search and reports the property
+# undecided. The miter is then combinational, and a SAT check of its output decides it.
+if [ "$(grep -c ' i/o =.* lat = *0 ' "$out/proof.log")" -ge 1 ]; then
+    timeout $((limit_s + 60)) yosys-abc -c "read $out/miter.aig; strash; &get; &scorr; &put; dc2; print_stats; dprove" \
+        > "$out/proof_comb.log" 2>&1 || true
+    sed -i 's/\x1b\[[0-9;]*m//g' "$out/proof_comb.log"
+    if grep -q 'lat = *0 ' "$out/proof_comb.log" && grep -q '^UNSATISFIABLE' "$out/proof_comb.log"; then
+        echo "aig: no register left after correspondence, output unsatisfiable"
+        echo "PROOF PASS: $(basename "$patch_file") changes no output, no SRAM pin and no cut flop"
+        exit 0
+    fi
 fi
 frame=$(sed -n 's/^Output 0 of miter .* was asserted in frame \([0-9]*\).*/\1/p' "$out/proof.log")
 if [ -n "$frame" ]; then
