@@ -66,13 +66,13 @@
     "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=smoke",
+      "+test=smoke +then=hangover_flag",
       "+test=lms",
-      "+test=clip_solve",
-      "+test=solve_fullscale",
+      "+test=clip_solve +then=hangover_reacq",
+      "+test=solve_fullscale +then=hangover_discard",
       "+test=drops_and_pending",
       "+test=resets",
-      "+test=frames",
+      "+test=frames +then=hangover_field",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=short_reset",
