@@ -838,7 +838,7 @@ What the top level sees differently:
 - The new read data of ``GUARD`` adds logic behind ``paddr``, ``pwrite`` and ``penable``. The
   APB port slacks move by up to 40 ps (``paddr[4]`` setup at SS, +5.36 ns left against the
   4.0 ns budget), and the other ports by less than 1 ps (``make views`` against ``make
-  eco-views`` of commit ``COMMIT``). Model and flat layout still agree within 0.73 ps.
+  eco-views`` on the layouts of both releases, built from the release 1.1 commit). Model and flat layout still agree within 0.73 ps.
 - The Liberty models change in their port tables and leakage by the few cells of the patch.
 - Software written for release 1.0 that writes ``GUARD`` as a whole word with bits 19:16 at 0
   sets the hangover to 0. Write ``GUARD`` with ``pstrb[2]`` low, or with the wanted hangover
