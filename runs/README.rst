@@ -140,3 +140,33 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,612 um2, 57,399 cells
      - `clean checkout <signoff_clean.rst>`_
+   * - release 1.1 ECO, cones copied by structure (run 1)
+     - working tree of ``6049650``
+     - ECO layout routed, not signed off
+     - -275.9 (placement wires)
+     - -1,334.9
+     - not timed
+     - 0
+     - not run
+     - patch of 115 gates
+     - `ECO <eco_hangover.rst>`_
+   * - release 1.1 ECO, nets proved equal reused, repair left to the ECO stage (runs 2 and 3)
+     - working tree of ``6049650``
+     - ECO stage FAIL, then 1,093 hold buffers added
+     - -262.8, then +5.0
+     - 0
+     - -19.2 before repair
+     - 0
+     - not run
+     - patch of 91, then 57 gates
+     - `ECO <eco_hangover.rst>`_
+   * - release 1.1 ECO, fenced repairs of the new paths, whole sign-off run
+     - working tree of ``e7486b1``
+     - GDS, SIGNOFF PASS, project checks PASS
+     - +33.6
+     - 0
+     - +5.9
+     - 0
+     - 0 (five draws, about 166 of 392 windows)
+     - 8,628 um2, 57,559 cells
+     - `ECO <eco_hangover.rst>`_
