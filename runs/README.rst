@@ -170,3 +170,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (five draws, about 166 of 392 windows)
      - 8,628 um2, 57,559 cells
      - `ECO <eco_hangover.rst>`_
+   * - release 1.1: ``make signoff`` from a clean checkout (both releases), then the release run of 1.1
+     - ``b731945``
+     - GDS, SIGNOFF PASS for both, release run SIGNOFF PASS, project checks PASS
+     - +33.6
+     - 0
+     - +5.9
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,628 um2, 57,559 cells
+     - `clean checkout <signoff_clean.rst>`_

@@ -167,3 +167,60 @@ What the figures rest on
 - The sign-off draw still lists mutants 20 and 104 as survivors. Mutant 104 is proved to
   change no output (``make mutant-proof``), and mutant 20 is caught by the SRAM enable checks
   (``make ram-enables-fails``), both outside the command's testbench.
+
+Release 1.1 from a clean checkout
+---------------------------------
+
+``make signoff`` in a fresh clone of ``b731945`` with an empty build folder rebuilt release 1.0
+to GDS and its views, then the release 1.1 ECO on that layout and its views, and ran both
+sign-off configurations and both sets of project checks. It took 50 min 55 s, with ``.ci/run``
+running on the same machine for the first 22 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - project checks
+   * - ``signoff/apolda_sic.toml`` (release 1.0)
+     - SIGNOFF PASS, 29 passed, record 20 of 20
+     - +33.6 / +5.8
+     - all PASS
+   * - ``signoff/apolda_sic_hangover.toml`` (release 1.1)
+     - SIGNOFF PASS, 30 passed, record 20 of 20, frozen 6 of 6 kept, goals 10 of 10
+     - +33.6 / +5.9
+     - all PASS (scan shift through 8 chains, reset state, clock targets, SLVT 2.2%,
+       floorplan and chains, LEF read-back)
+
+Both layouts gave exactly the figures of the staged builds: release 1.0 those of ``8512620``,
+and release 1.1 those of the staged ECO run recorded in ``runs/signoff.csv``.
+
+``signoff run signoff/apolda_sic_hangover.toml -j 12 --release --out build/signoff-release-1.1``
+on that build then took 20 min 30 s and gave ``SIGNOFF PASS apolda_sic_hangover: 30 passed;
+not applicable: lock, antenna, levels, faults``, with no item open. Lock is not applicable
+beside a fresh clone, as for release 1.0, and CI's function steps compare it.
+
+Excerpts of the sign-off report of release 1.1 (``b731945``)::
+
+    slack    setup/func/SS              0.033612 ns (at least 0), u_cancel_filter.u_lms_update.x_low[2]$_DFF_P_/QN to u_cancel_filter.u_lms_update.u_m
+    slack    hold/func/FF               0.00591 ns (at least 0), u_cancel_filter.u_lms_update.delta_low[11]$_DFF_P_/QN to u_cancel_filter.hold[2][0][1
+    slack    hold/shift/SS              0.030061 ns (at least 0), scan_in[7] to u_config_sync.settings_word[1]$_DFFE_PP_/SI
+    ir       drop/VDD                   0.83857 % (at most 2), 5.87 mV at u_snapshot_unit.u_set_a_tx_lo.u_macro (7.26, 113.28)
+    frozen   placement                  0 changes
+    frozen   clock_tree                 0 changes
+    equiv    registers                  8435 of 8435 registers' next states proved equal to the synthesised netlist
+    goals    cells_added                189 (at most 275)
+    goals    cells_removed              29 (at most 72)
+    goals    cells_resized              0 (at most 0)
+    goals    cells_moved                0 (at most 0)
+    goals    nets_rerouted              339 (at most 366)
+    mutants  all                        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants  control                    95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    rebuilt  views/hangover/apolda_sic.lef equals build/eco/hangover/views/apolda_sic.lef
+    coverage lines                      100 % (at least 90), 1038 of 1038 covered
+    power    total                      67.38 mW on the run test=workload, mode func, corner TT
+
+The frozen items pass with the 29 removed cells and 20 changed clock sinks that ``except``
+names. The CI run on a clean clone of ``b731945`` passed its 11 steps in 21 min 38 s beside
+this build.
