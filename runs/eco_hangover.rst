@@ -4,8 +4,9 @@ Release 1.1: the programmable clip hangover as a functional ECO
 Release 1.1 adds ``HANGOVER`` (``GUARD`` bits 19:16) on the routed database of release 1.0
 (``8512620``). The RTL change is ``eco/hangover/rtl.patch`` (37 lines added, 17 removed in four
 files), and ``make eco-final`` takes the release 1.0 layout to the release 1.1 layout in about
-five minutes on six cores. The figures below are from the build of the release 1.1 commit and its whole sign-off run
-(``signoff run signoff/apolda_sic_hangover.toml -j 10 --record``, SIGNOFF PASS, 30 passed).
+five minutes on six cores. The figures below are from the whole sign-off run of the staged ECO build
+(``signoff run signoff/apolda_sic_hangover.toml -j 10 --record``, SIGNOFF PASS, 30 passed),
+which the clean build of the release commit ``b731945`` repeated figure for figure.
 
 The patch as synthesized
 ------------------------
