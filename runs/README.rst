@@ -180,3 +180,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,628 um2, 57,559 cells
      - `clean checkout <signoff_clean.rst>`_
+   * - workload solve length at 12, 16 and 20 taps, RTL simulation (``make solve-taps``), 16 taps also on the release 1.1 copy
+     - working tree of ``32d1eab``
+     - RTL simulation, every run BENCH PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23,920 / 40,092 / 60,208 solve cycles at 8 sweeps
+     - `solve taps <solve_taps.rst>`_
