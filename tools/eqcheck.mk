@@ -1,7 +1,8 @@
 # Equivalence of the stitched netlist with the RTL, in functional mode
 
-EQ_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-EQ_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQ_DESIGN ?= design.json
+EQ_TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(EQ_DESIGN)"))["top"])')
+EQ_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQ_DESIGN)"))["files"]))')
 EQ_NETLIST ?= build/flow/scan_stitched.v
 EQ_HINTS ?= build/flow/1_synth_stages
 EQ_CPUS ?= 0-3
@@ -16,7 +17,8 @@ EQ_LIBS ?= $(or $(strip $(SS_LIBS) $(MACRO_LIBS)), \
 
 # eqcheck refuses a path through a symbolic link, and build/ is one, so it runs in the
 # real folder with its inputs one folder below.
-EQ_DIR = $(shell realpath build)/equivalence
+EQ_FOLDER ?= equivalence
+EQ_DIR = $(shell realpath build)/$(EQ_FOLDER)
 
 .PHONY: equivalence
 equivalence: $(EQ_NETLIST)
