@@ -512,7 +512,16 @@ class Report:
             self.misses += 1
 
 
-def check_utilization(report, design, masters, outline):
+def check_outline(report, outline, reference):
+    ours = (outline.left, outline.bottom, outline.right, outline.top, outline.notch_x, outline.notch_y)
+    theirs = (reference.left, reference.bottom, reference.right, reference.top, reference.notch_x, reference.notch_y)
+    passed = all(abs(a - b) < 0.0005 for a, b in zip(ours, theirs))
+    report.result("utilization", passed,
+                  "outline %.3f %.3f %.3f %.3f, notch from %.3f %.3f, against the frozen %.3f %.3f %.3f %.3f, notch from %.3f %.3f"
+                  % (ours + theirs))
+
+
+def check_utilization(report, design, masters, outline, frozen=False):
     cells = 0.0
     macros = 0.0
     for name, component in design.components.items():
@@ -525,6 +534,11 @@ def check_utilization(report, design, masters, outline):
         elif master["class"].startswith("CORE") and "SPACER" not in master["class"]:
             cells += master["width"] * master["height"]
     utilization = (cells + macros) / outline.area
+    if frozen:
+        # The outline is frozen, so the utilization is whatever the netlist gives in it.
+        print("INFO utilization: %.1f%% of the L (%.0f um2): cells %.0f um2, macros with halos %.0f um2, as measured"
+              % (100 * utilization, outline.area, cells, macros))
+        return
     passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9
     report.result("utilization", passed,
                   "%.1f%% of the L (%.0f um2): cells %.0f um2, macros with halos %.0f um2, target %.0f%% +- %.0f"
@@ -954,6 +968,8 @@ def main():
     parser.add_argument("--settings", action="append", default=[], help="flow settings and stage scripts")
     parser.add_argument("--chains", help="chain description from the stitch")
     parser.add_argument("--only", default=",".join(GROUPS), help="comma-separated groups: " + ", ".join(GROUPS))
+    parser.add_argument("--outline-of", help="DEF whose outline is frozen: the utilization group then holds the layout "
+                        "to that outline and reports its utilization as measured")
     args = parser.parse_args()
     groups = [group for group in args.only.split(",") if group]
     unknown = [group for group in groups if group not in GROUPS]
@@ -973,7 +989,9 @@ def main():
                 print("NOT RUN %s" % group)
                 continue
             if group == "utilization":
-                check_utilization(report, design, masters, outline)
+                if args.outline_of:
+                    check_outline(report, outline, Outline(read_def(args.outline_of)))
+                check_utilization(report, design, masters, outline, frozen=bool(args.outline_of))
             elif group == "keepout":
                 check_keepout(report, design, masters, outline, routing_layers)
             elif group == "pins":
