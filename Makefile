@@ -51,6 +51,22 @@ PLACE_CPUS    ?= 0-7
 # here, and its sizing from the synthesized area is printed beside it only.
 DIE_HEIGHT    ?= 137.16
 
+# Trunk and balance settings that a speed grade sets (mk/fast.mk); empty for the releases
+TRUNK_ROOT_PS        ?=
+TRUNK_NORTH_FROM     ?=
+TRUNK_UPPER_PADS     ?=
+TRUNK_GATE_TARGET_PS ?=
+TRUNK_SOLVER_HOP     ?=
+CTS_BALANCE_SHORT_PS ?=
+# the hand-off LEF of a release whose pins a grade keeps
+FLOORPLAN_PINS_LEF   ?=
+TRUNK_SETTINGS   = $(strip $(if $(TRUNK_ROOT_PS),TRUNK_ROOT_PS=$(TRUNK_ROOT_PS)) $(if $(TRUNK_NORTH_FROM),TRUNK_NORTH_FROM=$(TRUNK_NORTH_FROM)) \
+                   $(if $(TRUNK_UPPER_PADS),TRUNK_UPPER_PADS=$(TRUNK_UPPER_PADS)) \
+                   $(if $(TRUNK_GATE_TARGET_PS),TRUNK_GATE_TARGET_PS=$(TRUNK_GATE_TARGET_PS)) \
+                   $(if $(TRUNK_SOLVER_HOP),TRUNK_SOLVER_HOP=$(TRUNK_SOLVER_HOP)))
+BALANCE_SETTINGS = $(if $(CTS_BALANCE_SHORT_PS),CTS_BALANCE_SHORT_PS=$(CTS_BALANCE_SHORT_PS))
+export FLOORPLAN_PINS_LEF TRUNK_ROOT_PS TRUNK_NORTH_FROM TRUNK_UPPER_PADS TRUNK_GATE_TARGET_PS TRUNK_SOLVER_HOP CTS_BALANCE_SHORT_PS
+
 export TOP TAPS DESIGN_JSON RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS DONT_USE DIE_HEIGHT
 export FLOW_BUILD_DIR := $(FLOW)
 export REPORT_DIR := $(REPORTS)
@@ -70,8 +86,8 @@ place: detail_place
 # date alone (a fresh checkout, a touch) reruns nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@ $@.new; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1) && echo '$(2)'; } > $$new && \
+	    if cmp -s $@ $$new; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # A layout stage: its script under flow/, then a picture of its DEF.
@@ -92,9 +108,9 @@ $(FLOW)/1_synth.v: $(FLOW)/1_synth.sha256
 
 # floorplan, with the clock trunk plan and the scan swap when their scripts are there
 FLOORPLAN_INPUTS = $(FLOW)/1_synth.v $(DESIGN_JSON) $(SDC_FUNC) flow/common.tcl flow/floorplan.tcl flow/picture.tcl tools/tools.mk \
-                   $(wildcard flow/trunk_plan.tcl flow/scan_swap.tcl)
+                   $(wildcard flow/trunk_plan.tcl flow/scan_swap.tcl) $(FLOORPLAN_PINS_LEF)
 $(FLOW)/2_floorplan.sha256: $(FLOW)/1_synth.v FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION) DIE_HEIGHT=$(DIE_HEIGHT) $(SS_LIBS) $(DONT_USE))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION) DIE_HEIGHT=$(DIE_HEIGHT) $(SS_LIBS) $(DONT_USE)$(if $(TRUNK_SETTINGS), $(TRUNK_SETTINGS)))
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.sha256
 	$(call layout_stage,2_floorplan,$(THREADS),$(CPUS),floorplan)
@@ -141,7 +157,7 @@ final: $(FLOW)/final.gds
 CTS_INPUTS = $(FLOW)/5_detail_place.odb $(FLOW)/trunk_plan.csv $(SDC_FUNC) flow/common.tcl flow/corners.tcl \
              flow/clock_report.tcl flow/cts.tcl flow/picture.tcl tools/tools.mk
 $(FLOW)/6_cts.sha256: $(FLOW)/5_detail_place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(FF_LIBS))
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(FF_LIBS)$(if $(BALANCE_SETTINGS), $(BALANCE_SETTINGS)))
 
 $(FLOW)/6_cts.odb: $(FLOW)/6_cts.sha256
 	$(call layout_stage,6_cts,$(PLACE_THREADS),$(PLACE_CPUS),cts)
@@ -194,6 +210,14 @@ $(FLOW)/final.odb: $(FLOW)/final.sha256
 $(FLOW)/final.gds: $(FLOW)/final.odb
 	$(PYTHON_EXE) flow/merge_gds.py $(FLOW)/final.def $@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    > $(LOGS)/final_gds.log 2>&1
+
+# worst path and SLVT cells of each multiplier family, at a placed or routed stage
+FAMILY_STAGE ?= 5_detail_place
+FAMILY_PROPAGATED ?= 0
+.PHONY: family-report
+family-report: $(FLOW)/$(FAMILY_STAGE).odb
+	FAMILY_DB=$< FAMILY_REPORT=$(REPORTS)/$(FAMILY_STAGE)_families.txt FAMILY_PROPAGATED=$(FAMILY_PROPAGATED) \
+	THREADS=$(THREADS) taskset -c $(CPUS) $(call pnr_run,$(THREADS),$(LOGS)/$(FAMILY_STAGE)_families.log,flow/family_report.tcl)
 
 clean_flow:
 	rm -rf $(FLOW)

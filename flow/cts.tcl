@@ -445,6 +445,26 @@ foreach root $tree_roots {
 # a pclk tree 190 ps early broke hold into core registers and at the APB outputs.
 set clock_of([$pclk_net getName]) pclk
 set balance_count 0
+
+# A grade may aim every tree a few ps short of the latest (CTS_BALANCE_SHORT_PS), since routing
+# moves the small trees later. Each tree then takes the number of steps that lands nearest that
+# aim, and a step that overshoots it by more than the tree fell short is taken out again.
+set balance_short [expr {[info exists ::env(CTS_BALANCE_SHORT_PS)] ? $::env(CTS_BALANCE_SHORT_PS) : ""}]
+# The tree's root net stays, and the buffer's other net is merged into it.
+proc remove_balance_buffer {buffer root} {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set other [[pin_of $inst in] getNet]
+    if {$other eq $root} {
+        set other [[pin_of $inst out] getNet]
+    }
+    foreach iterm [$other getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $root
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $other
+}
 foreach root [concat $tree_roots $macro_roots $pclk_net] {
     set clock [expr {[info exists clock_of([$root getName])] ? $clock_of([$root getName]) : "core_clk"}]
     if {![info exists arrival([$root getName])]} {
@@ -452,7 +472,8 @@ foreach root [concat $tree_roots $macro_roots $pclk_net] {
     }
     set name [$root getName]
     set added 0
-    while {$latest - $arrival($name) > 10.0 && $added < 16} {
+    set aim [expr {$balance_short eq "" ? $latest - 10.0 : $latest - $balance_short}]
+    while {$arrival($name) < $aim && $added < 16} {
         set driver [lindex [lmap load [$root getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
         lassign [center_of $driver] x y
         # The macro feeds on a gate's net stay ahead of its balance buffers, since each macro is
@@ -469,16 +490,23 @@ foreach root [concat $tree_roots $macro_roots $pclk_net] {
         }
         set where [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         if {$feeds} {
-            insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clk_balance \
-                -net_name clk_balance -location $where
+            set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clk_balance \
+                -net_name clk_balance -location $where]
         } else {
-            insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clk_balance -net_name clk_balance \
-                -location $where
+            set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name clk_balance \
+                -net_name clk_balance -location $where]
+        }
+        set before $arrival($name)
+        estimate_parasitics -placement
+        set arrival($name) [mean_tree_arrival $root $clock]
+        if {$balance_short ne "" && $arrival($name) - $aim > $aim - $before} {
+            remove_balance_buffer $buffer $root
+            estimate_parasitics -placement
+            set arrival($name) [mean_tree_arrival $root $clock]
+            break
         }
         incr added
         incr balance_count
-        estimate_parasitics -placement
-        set arrival($name) [mean_tree_arrival $root $clock]
     }
     puts [format "balance: %s ends at %.1f ps, %d buffers added, latest tree %.1f ps" $name $arrival($name) $added $latest]
 }

@@ -34,14 +34,28 @@ while {[gets $plan line] >= 0} {
     lappend rows [format "gate,%s,%s,%s,%.1f,%.1f,%.1f,%+.1f" $name $x $y $latency $ss $ff [expr {$ss - $latency}]]
 }
 close $plan
+# The top level balances its clock to the mean arrival at the registers, macros left out.
 foreach scene {ss ff} {
-    set arrivals [lsort -real [lmap pin [core_clock_sinks] {mean_rise_arrival $pin $scene}]]
+    set arrivals {}
+    set register_sum 0.0
+    set registers 0
+    foreach pin [core_clock_sinks] {
+        set arrival [mean_rise_arrival $pin $scene]
+        lappend arrivals $arrival
+        if {[regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
+            set register_sum [expr {$register_sum + $arrival}]
+            incr registers
+        }
+    }
+    set arrivals [lsort -real $arrivals]
     set spread($scene) [list [lindex $arrivals 0] [lindex $arrivals end]]
+    set register_mean($scene) [expr {$register_sum / $registers}]
 }
 lappend rows [format "insertion_earliest,core_clk,,,300.0,%.1f,%.1f," [lindex $spread(ss) 0] [lindex $spread(ff) 0]]
 lappend rows [format "insertion_latest,core_clk,,,300.0,%.1f,%.1f," [lindex $spread(ss) 1] [lindex $spread(ff) 1]]
 lappend rows [format "skew,core_clk,,,60.0,%.1f,%.1f," [expr {[lindex $spread(ss) 1] - [lindex $spread(ss) 0]}] \
     [expr {[lindex $spread(ff) 1] - [lindex $spread(ff) 0]}]]
+lappend rows [format "mean_at_registers,core_clk,,,,%.1f,%.1f," $register_mean(ss) $register_mean(ff)]
 set out [open $build_dir/trunk_routed.csv w]
 puts $out [join $rows \n]
 close $out

@@ -236,7 +236,43 @@ foreach port [ports {rx_tdata[12] rx_tdata[13] rx_tdata[14] rx_tdata[15] rx_tdat
         -location [list [expr {$corner_x - $clearance - $pin_length / 2}] $track_y]
     set track_y [expr {$track_y + 5 * 0.048}]
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+if {[info exists ::env(FLOORPLAN_PINS_LEF)] && $::env(FLOORPLAN_PINS_LEF) ne ""} {
+    # A grade keeps the pins of a released layout, so each signal pin is placed where that
+    # release's hand-off LEF has it.
+    set lef [open $::env(FLOORPLAN_PINS_LEF)]
+    set kept 0
+    set pin ""
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin $name
+            set use SIGNAL
+            set shape {}
+        } elseif {$pin ne "" && [regexp {^\s+USE (\S+) ;} $line -> use]} {
+        } elseif {$pin ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {$pin ne "" && ![llength $shape] && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            set shape [list $layer $x1 $y1 $x2 $y2]
+        } elseif {$pin ne "" && $line eq "  END $pin"} {
+            if {$use eq "SIGNAL"} {
+                if {![llength $shape]} {
+                    error "the pin $pin has no shape in $::env(FLOORPLAN_PINS_LEF)"
+                }
+                lassign $shape layer x1 y1 x2 y2
+                place_pin -pin_name $pin -layer $layer -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] \
+                    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+                incr kept
+            }
+            set pin ""
+        }
+    }
+    close $lef
+    set signal_ports [llength [lmap port [$block getBTerms] {expr {[$port getSigType] in {POWER GROUND} ? [continue] : $port}}]]
+    if {$kept != $signal_ports} {
+        error "$::env(FLOORPLAN_PINS_LEF) places $kept signal pins, and the design has $signal_ports"
+    }
+    puts "pins: $kept placed as in $::env(FLOORPLAN_PINS_LEF)"
+} else {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+}
 
 # clock trunk plan and scan flops, by their owners' scripts
 run_hook trunk_plan

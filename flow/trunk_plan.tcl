@@ -19,6 +19,17 @@ variable gate_ps
 variable tap_cell
 variable tap_ps
 variable mux_ps 30.0
+# A grade can take the root at its measured delay, the north arm from the root rather than
+# the hub, and the upper-leg gates without pads (TRUNK_ROOT_PS, TRUNK_NORTH_FROM and
+# TRUNK_UPPER_PADS, set by the grade's make include).
+if {[info exists ::env(TRUNK_ROOT_PS)] && $::env(TRUNK_ROOT_PS) ne ""} {
+    set mux_ps $::env(TRUNK_ROOT_PS)
+}
+variable north_from [expr {[info exists ::env(TRUNK_NORTH_FROM)] && $::env(TRUNK_NORTH_FROM) ne "" ? $::env(TRUNK_NORTH_FROM) : "hub"}]
+variable upper_pads [expr {[info exists ::env(TRUNK_UPPER_PADS)] && $::env(TRUNK_UPPER_PADS) ne "" ? $::env(TRUNK_UPPER_PADS) : 1}]
+# With TRUNK_SOLVER_HOP = wire the solver gate, which sits a few um from the top of the north
+# arm, hangs on the arm's last buffer instead of a buffer of its own.
+variable solver_hop [expr {[info exists ::env(TRUNK_SOLVER_HOP)] && $::env(TRUNK_SOLVER_HOP) ne "" ? $::env(TRUNK_SOLVER_HOP) : "buffer"}]
 
 # The trunk runs on M6 and M7 at twice the width and spacing. Halving the platform's
 # 11.9 and 12.5 ohm/um gives 6.1 ohm/um. The extraction rules give 0.61 of the
@@ -30,6 +41,9 @@ variable wire_ps_per_um 0.075
 variable buffer_spacing_um 60.0
 
 variable gate_target_ps 180.0
+if {[info exists ::env(TRUNK_GATE_TARGET_PS)] && $::env(TRUNK_GATE_TARGET_PS) ne ""} {
+    set gate_target_ps $::env(TRUNK_GATE_TARGET_PS)
+}
 variable sink_target_ps 300.0
 variable skew_target_ps 60.0
 
@@ -253,7 +267,7 @@ proc run {} {
     variable node
     array unset node
     foreach figure {buffer_cell buffer_ps pad_cells gate_delays gate_ps tap_cell tap_ps mux_ps wire_ps_per_um
-                    buffer_spacing_um gate_target_ps sink_target_ps skew_target_ps} {
+                    buffer_spacing_um gate_target_ps sink_target_ps skew_target_ps north_from upper_pads solver_hop} {
         variable $figure
     }
     set flow_build [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/flow"}]
@@ -462,11 +476,19 @@ proc run {} {
     # The long arm climbs the notch's inner edge and turns west under the macro row,
     # passing the solver, set B and set A gates in that order.
     lassign $placed(u_gate_solver) solver_x solver_y
-    set previous [run_arm trunk_north $hub [list [list $trunk_x $hub_y] [list $trunk_x $solver_y]]]
+    if {$north_from eq "root"} {
+        set previous [run_arm trunk_north trunk_root [list [list $trunk_x $solver_y]]]
+    } elseif {$north_from eq "hub"} {
+        set previous [run_arm trunk_north $hub [list [list $trunk_x $hub_y] [list $trunk_x $solver_y]]]
+    } else {
+        error "trunk plan: the north arm starts at the hub or the root, not at $north_from"
+    }
     set gate_feed(u_gate_lms) $hub
     foreach name {u_gate_solver u_gate_set_b u_gate_set_a} {
         lassign $placed($name) x y
-        set previous [run_arm trunk_[string range $name 7 end] $previous [list [list $x $y]]]
+        if {$name ne "u_gate_solver" || $solver_hop ne "wire"} {
+            set previous [run_arm trunk_[string range $name 7 end] $previous [list [list $x $y]]]
+        }
         set gate_feed($name) $previous
     }
 
@@ -476,7 +498,11 @@ proc run {} {
         set region [string range $name 7 end]
         lassign $node($gate_feed($name)) kind cell feed_x feed_y
         set wire [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
-        set padded [pad_to trunk_$region $gate_feed($name) [expr {$gate_target_ps - $wire * $wire_ps_per_um}]]
+        if {$upper_pads || $name eq "u_gate_lms"} {
+            set padded [pad_to trunk_$region $gate_feed($name) [expr {$gate_target_ps - $wire * $wire_ps_per_um}]]
+        } else {
+            set padded $gate_feed($name)
+        }
         add_node [$gate($name) getName] gate [[$gate($name) getMaster] getName] $x $y $padded
         add_node trunk_${region}_tap tap $tap_cell $x [expr {$y + 0.27}] $padded
     }
@@ -499,6 +525,9 @@ proc run {} {
         [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $notch_y $notch_x]
     puts $text [format "core_clk enters at (%.1f, %.1f). The trunk climbs to a hub at y = %.1f, runs west and" $pin_x $pin_y $hub_y]
     puts $text [format "east along the bottom leg, and climbs the notch's inner edge at x = %.1f into the upper leg." $trunk_x]
+    if {$north_from ne "hub" || !$upper_pads} {
+        puts $text "The arm into the upper leg starts at the trunk's $north_from[expr {$upper_pads ? {} : {, and the upper-leg gates have no pads}}]."
+    }
     puts $text ""
     puts $text [format "We plan %.0f ps from the pin to each gate input, %.0f ps at every sink and %.0f ps of skew." \
         $gate_target_ps $sink_target_ps $skew_target_ps]
