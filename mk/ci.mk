@@ -5,17 +5,32 @@
 include tools/eqcheck.mk
 
 CI_DIR   := build/ci
-CI_STEPS := function function-hangover mutant-proof ram-enables model cases flow equivalence early floorplan floorplan-fails
+CI_STEPS := function function-hangover mutant-proof ram-enables model cases flow equivalence early floorplan \
+            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan
+# Steps joined by + run one after the other, since each needs the last one's layout or shares
+# its cores; the chains run side by side.
+CI_CHAINS := function function-hangover mutant-proof+ram-enables model+cases+floorplan-fails \
+             flow+equivalence+early+floorplan fast-flow+fast-equivalence+fast-early+fast-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
+	@# the patched copy that function-hangover and the grade read, made once ahead of the chains
+	@$(MAKE) --no-print-directory eco-source > $(CI_DIR)/eco-source.log 2>&1 || { cat $(CI_DIR)/eco-source.log; exit 1; }
+	@for chain in $(CI_CHAINS); do \
+	    ( for step in $$(echo $$chain | tr + ' '); do \
+	        start=$$(date +%s); \
+	        $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; \
+	        echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.status; \
+	    done ) & \
+	done; \
+	wait
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
+	    read status seconds < $(CI_DIR)/$$step.status 2>/dev/null || { status=255; seconds=0; }; \
 	    listed=$$(awk -v key="$$step" '$$1 == key' signoff/pending 2>/dev/null); \
-	    if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    if [ "$$status" -eq 0 ]; then \
 	        if [ -n "$$listed" ]; then \
 	            failed=$$((failed + 1)); verdict="FAIL (passes but is listed in signoff/pending: remove the row)"; \
 	        else \
@@ -26,9 +41,9 @@ ci:
 	        tail -n 10 $(CI_DIR)/$$step.log; \
 	    else \
 	        failed=$$((failed + 1)); verdict=FAIL; \
-	        tail -n 25 $(CI_DIR)/$$step.log; \
+	        tail -n 25 $(CI_DIR)/$$step.log 2>/dev/null; \
 	    fi; \
-	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(CI_DIR)/$$step.log)"; \
+	    echo "$$verdict $$step ($$seconds s, log $(CI_DIR)/$$step.log)"; \
 	done; \
 	echo "open steps, failing as listed in signoff/pending: $$open"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -74,3 +89,22 @@ ci-floorplan:
 
 ci-floorplan-fails:
 	$(MAKE) --no-print-directory floorplan-check-fails
+
+# The speed grade: synthesis at 833 ps through placement, its equivalence with release 1.1's RTL,
+# its early run and its floorplan check against release 1.1's outline, on cores of its own
+FAST_CI_CPUS := CPUS=8-11 PLACE_CPUS=7-14
+
+ci-fast-flow:
+	$(MAKE) --no-print-directory fast-detail_place $(FAST_CI_CPUS)
+
+ci-fast-equivalence:
+	$(MAKE) --no-print-directory equivalence EQ_DESIGN=$(FAST_DESIGN) EQ_NETLIST=$(FAST_FLOW)/scan_stitched.v \
+	    EQ_HINTS=$(FAST_FLOW)/1_synth_stages EQ_FOLDER=equivalence_fast EQ_CPUS=8-11
+
+ci-fast-early:
+	signoff run signoff/$(DESIGN)_fast.toml --early $(FAST_FLOW)/5_detail_place.def --out $(CI_DIR)/signoff-early-fast
+
+# Release 1.1's final layout is not built here, so the outline is held to a DEF of its outline.
+ci-fast-floorplan:
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(FAST_FLOW)/5_detail_place.def \
+	    FLOORPLAN_CHECK_CHAINS=$(FAST_FLOW)/scan_chains.txt FLOORPLAN_CHECK_OUTLINE=tests/cases/floorplan_outline_frozen.def
