@@ -63,10 +63,12 @@ $(VIEWS)/apolda_sic.lef $(VIEWS_WORK)/outline.txt &: $(VIEWS)/views.sha256
 	python3 flow/views_lef.py $(VIEWS_WORK)/apolda_sic.abstract.lef $(VIEWS)/apolda_sic.lef --outline $(VIEWS_WORK)/outline.txt
 
 # The models are written without the port drivers, which write_timing_model would add into every arc.
-$(VIEWS_WORK)/%.model.sdc: constraints/$(DESIGN).%.sdc $(VIEWS)/views.sha256
+# Each mode's constraints are those of the design being viewed (a grade sets its own SDC_FUNC).
+view_sdc = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
+$(VIEWS_WORK)/func.model.sdc $(VIEWS_WORK)/shift.model.sdc: $(VIEWS_WORK)/%.model.sdc: $(VIEWS)/views.sha256
 	@mkdir -p $(@D)
-	@! grep -q '^[[:space:]]*set_driving_cell.*\\$$' $< || { echo "$<: a set_driving_cell line goes on to the next"; exit 1; }
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@! grep -q '^[[:space:]]*set_driving_cell.*\\$$' $(call view_sdc,$*) || { echo "$(call view_sdc,$*): a set_driving_cell line goes on to the next"; exit 1; }
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(call view_sdc,$*) > $@
 
 # Extraction and the functional model at one corner a session. The shift model and the flat
 # port slacks read the SPEF written here.
@@ -100,9 +102,9 @@ $(VIEWS_WORK)/wrapper.v: $(VIEWS)/views.sha256
 
 define port_slack_runs
 $(VIEWS_WORK)/written_$(1)_$(2).csv $(VIEWS_WORK)/written_$(1)_$(2).means $(VIEWS_WORK)/written_$(1)_$(2).sdc &: \
-		constraints/$(DESIGN).$(1).sdc $(VIEWS)/apolda_sic_$(2).spef
+		$(call view_sdc,$(1)) $(VIEWS)/apolda_sic_$(2).spef
 	@echo "views: port slacks of the routed block, $(1) constraints as written, at $(2), log $(VIEWS_LOGS)/written_$(1)_$(2).log"
-	@VIEW_TOP=flat VIEW_LIBS="$(call view_libs,$(2))" VIEW_SDC=constraints/$(DESIGN).$(1).sdc VIEW_SPEF=$(VIEWS)/apolda_sic_$(2).spef \
+	@VIEW_TOP=flat VIEW_LIBS="$(call view_libs,$(2))" VIEW_SDC=$(call view_sdc,$(1)) VIEW_SPEF=$(VIEWS)/apolda_sic_$(2).spef \
 	VIEW_SLACKS=$(VIEWS_WORK)/written_$(1)_$(2).csv VIEW_MEANS=$(VIEWS_WORK)/written_$(1)_$(2).means \
 	VIEW_SDC_OUT=$(VIEWS_WORK)/written_$(1)_$(2).sdc \
 	THREADS=$(THREADS) taskset -c $(CPUS) $(call pnr_run,$(THREADS),$(VIEWS_LOGS)/written_$(1)_$(2).log,flow/views_slacks.tcl) > /dev/null \
