@@ -9,12 +9,13 @@ SIGNOFF_JOBS ?= 12
 # The views come first, since the command compares the committed LEF and Liberty with them.
 # The three sign-off runs go one after the other.
 .PHONY: signoff
-signoff: final views eco-views fast-views
+signoff: final views eco-views fast-final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory checks floorplan-check lef-check || status=1; \
 	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k fast-views || status=1; \
 	signoff run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	exit $$status
