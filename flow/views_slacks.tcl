@@ -48,12 +48,59 @@ proc worst_slack {port delay} {
     return $worst
 }
 
+proc time_ports {names checks} {
+    foreach name $names {
+        foreach {delay check} $checks {
+            set ::slacks($name,$check) [worst_slack [get_ports $name] $delay]
+        }
+    }
+}
+
+# Capacitance limit of the cell that drives an output. The timer checks none on a net that case
+# analysis holds, which carries no transition and keeps its load.
+proc output_limit {name} {
+    tee -variable text -quiet [list report_check_types -max_capacitance -net [get_nets $name] -digits 4]
+    if {[regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $text -> limit]} {
+        return $limit
+    }
+    if {$::slacks($name,setup) eq "" && $::slacks($name,hold) eq ""} {
+        return ""
+    }
+    error "no capacitance limit at the driver of output $name:\n$text"
+}
+
+set inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+set outputs [lmap port [all_outputs] { get_full_name $port }]
+if {$top eq "flat" && ![info exists ::env(VIEW_MEANS)]} {
+    time_ports $outputs {max setup min hold}
+
+    # The model holds every setup check of an input with each output at its driver's capacitance
+    # limit, and every hold check with no load, so that it covers any load at the top. Where an
+    # output net is also read inside the block, these loads move the input checks, so the flat
+    # block is timed at them too. A load set after timing is timed wrongly until the SPEF is read
+    # again.
+    set loaded {}
+    foreach name $outputs {
+        set limit [output_limit $name]
+        if {$limit ne ""} {
+            set_load $limit [get_ports $name]
+            lappend loaded $name
+        }
+    }
+    read_spef $::env(VIEW_SPEF)
+    time_ports $inputs {max setup}
+
+    set_load 0 [get_ports $loaded]
+    read_spef $::env(VIEW_SPEF)
+    time_ports $inputs {min hold}
+} else {
+    time_ports [concat $inputs $outputs] {max setup min hold}
+}
+
 set rows {}
-set names [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]
-foreach name [lsort -dictionary $names] {
-    foreach {delay check} {max setup min hold} {
-        set slack [worst_slack [get_ports $name] $delay]
-        if {$slack ne ""} { lappend rows "$name,$check,$slack" }
+foreach name [lsort -dictionary [concat $inputs $outputs]] {
+    foreach check {setup hold} {
+        if {$slacks($name,$check) ne ""} { lappend rows "$name,$check,$slacks($name,$check)" }
     }
 }
 set out [open $::env(VIEW_SLACKS) w]

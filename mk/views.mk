@@ -95,7 +95,9 @@ $(VIEWS)/apolda_sic_%.lib: $(VIEWS_WORK)/%.raw.lib $(VIEWS_WORK)/%.figures $(VIE
 # Port slacks in each mode at each corner. The flat block is timed twice: under its constraints as
 # written, whose budgets hang on a reference register, and under the model's constraints, whose
 # budgets count from the mean clock arrival that the first session measured. The model in a wrapper
-# is timed under the model's constraints too, and must agree with the second flat figure.
+# is timed under the model's constraints too, and must agree with the second flat figure. The model
+# holds every input's setup with each output at its driver's capacitance limit and every hold with
+# none, so the second flat session times the inputs at those loads.
 $(VIEWS_WORK)/wrapper.v: $(VIEWS)/views.sha256
 	@mkdir -p $(@D)
 	python3 flow/views_ports.py wrapper $(FLOW)/final.v --module $(TOP) --out $@
