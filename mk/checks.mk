@@ -19,8 +19,8 @@ $(CELL_MODELS): checks/cell_models.py
 .PHONY: checks checks-fails scan-shift scan-shift-fails reset-state reset-state-fails vt-share vt-share-fails \
 	clock-targets clock-targets-fails
 
-checks: scan-shift reset-state clock-targets vt-share
-checks-fails: scan-shift-fails reset-state-fails clock-targets-fails vt-share-fails
+checks: scan-shift reset-state clock-targets vt-share scan-capture
+checks-fails: scan-shift-fails reset-state-fails clock-targets-fails vt-share-fails scan-capture-fails
 
 # the latest layout that the flow has written
 CHECK_LAYOUT ?= $(or $(wildcard $(CHECK_FLOW)/final.def),$(lastword $(sort $(wildcard $(CHECK_FLOW)/[2-9]_*.def))))
@@ -123,3 +123,42 @@ clock-targets-fails:
 	! $(MAKE) --no-print-directory clock-targets CLOCK_RUN=late_plan CLOCK_PLAN=tests/cases/clock_plan_late_gate.csv
 	grep -q '^miss: u_gate_set_b.u_icg: latency .* off the planned 900.0' $(CLOCK_DIR)/late_plan/clock.log
 	@echo "the clock target check failed on the late gate in the plan, as it should"
+
+# Register file in scan capture. This is the extra bench of the release 1.1 and speed grade
+# configurations, run here from three start states on the RTL that SIM_DESIGN names.
+SCAN_CAPTURE_DIR   ?= $(CHECKS_DIR)/scan_capture
+SCAN_CAPTURE_RUN   ?= rtl
+SCAN_CAPTURE_RTL   ?= .
+SCAN_CAPTURE_BENCH := tests/scan_mode_tb.sv
+SCAN_CAPTURE_BIN    = $(SCAN_CAPTURE_DIR)/$(SCAN_CAPTURE_RUN)/obj/Vapolda_sic_scan_tb
+
+.PHONY: scan-capture scan-capture-fails
+scan-capture:
+	@mkdir -p $(SCAN_CAPTURE_DIR)/$(SCAN_CAPTURE_RUN)
+	taskset -c $(CHECK_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(CHECK_THREADS) --top-module apolda_sic_scan_tb -Mdir $(SCAN_CAPTURE_DIR)/$(SCAN_CAPTURE_RUN)/obj \
+	    $(SIM_MODELS) $(addprefix $(SCAN_CAPTURE_RTL)/,$(SIM_RTL)) $(SCAN_CAPTURE_BENCH) \
+	    > $(SCAN_CAPTURE_DIR)/$(SCAN_CAPTURE_RUN)/build.log 2>&1 \
+	    || { tail -30 $(SCAN_CAPTURE_DIR)/$(SCAN_CAPTURE_RUN)/build.log; exit 1; }
+	@failed=0; \
+	for start in 0 1 2; do \
+	    log=$(SCAN_CAPTURE_DIR)/$(SCAN_CAPTURE_RUN)/start$$start.log; \
+	    taskset -c $(CHECK_CPUS) ./$(SCAN_CAPTURE_BIN) +verilator+rand+reset+$$start > $$log 2>&1 < /dev/null; \
+	    if [ $$? -eq 0 ] && grep -v '^- ' $$log | tail -1 | grep -q '^BENCH PASS'; then \
+	        echo "start $$start: PASS"; \
+	    else \
+	        failed=$$((failed + 1)); echo "start $$start: FAIL"; grep -h 'BENCH FAIL\|%Error' $$log | head -3 | sed 's/^/    /'; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "scan-capture: $$failed start(s) failed"; exit 1; }
+
+# scan_clk lost from the pclk root mux, so the register file sees no edge in scan mode
+scan-capture-fails: rtl_folder = $(patsubst %/,%,$(dir $(firstword $(SIM_RTL))))
+scan-capture-fails:
+	rm -rf $(SCAN_CAPTURE_DIR)/mutant13/copy
+	mkdir -p $(SCAN_CAPTURE_DIR)/mutant13/copy/$(rtl_folder)
+	cp -r $(rtl_folder)/. $(SCAN_CAPTURE_DIR)/mutant13/copy/$(rtl_folder)/
+	patch -s -p1 -d $(SCAN_CAPTURE_DIR)/mutant13/copy/$(rtl_folder)/.. < tests/cases/mutant_seed23_13_pclk_scan_clock.patch
+	! $(MAKE) --no-print-directory scan-capture SCAN_CAPTURE_RUN=mutant13 SCAN_CAPTURE_RTL=$(SCAN_CAPTURE_DIR)/mutant13/copy
+	grep -q '^BENCH FAIL \[scan_apb\] .*APB read of 0x01c: pready is 0' $(SCAN_CAPTURE_DIR)/mutant13/start0.log
+	@echo "the scan capture bench failed without scan_clk at the pclk root, as it should"

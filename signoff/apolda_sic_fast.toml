@@ -74,6 +74,13 @@ scheme = "qualified"
 from = ["u_config_sync.status_word"]
 reason = "the status copy is held while its request toggle is in flight and taken when the synchronized toggle changes"
 
+# The grade is release 1.1 cycle for cycle, so the latency stays at exactly 6 cycles, where the
+# locked bar allows up to 8.
+[[goal]]
+figure = "bench_latency_cycles"
+min = 6
+max = 6
+
 # hand-off views of the speed grade, written by make fast-views from its layout
 [[rebuilt]]
 committed = "views/fast/apolda_sic.lef"
@@ -99,6 +106,8 @@ built = "build/fast/views/apolda_sic_shift_ff.lib"
 [frozen]
 start = "build/eco/hangover/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+# M9 carries only the supply straps and their vias, which are the block's supply pins
+layers = ["M9"]
 reason = "the speed grade takes release 1.1's slot in the top level, so its outline, pins, their order and positions stay, while the cells are synthesized and placed again at 833 ps"
 
 # register file in scan capture

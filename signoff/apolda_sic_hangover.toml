@@ -147,3 +147,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 366
+
+# register file in scan capture
+[[extra_bench]]
+top = "apolda_sic_scan_tb"
+files = ["tests/scan_mode_tb.sv"]
