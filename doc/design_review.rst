@@ -210,3 +210,97 @@ listed. Release 1.1 cases run in the testbench as ``hangover/NAME``.
        ``signoff/apolda_sic_hangover.toml``.
      - ``signoff run --only design`` on that configuration, case
        ``hangover/hangover_flag`` (lane 2 alone, lanes 0 and 1 alone, lane 3 alone)
+
+Release 1.2 speed grade
+-----------------------
+
+The speed grade at 1.2 GHz came with four findings of the plan's own review (G1 to G4, then
+written for 1.25 GHz), and a second review by a reader who had no part in the grade. That
+reader took the requirements, the plan with its speed grade section, the grade's locked
+limits, the project's plan, constraints and sign-off record, worked the budgets at 833 ps, and
+ran release 1.1's RTL and testbench at several periods in simulation. It found G5 to G7.
+Areas it checked and found sound were the port budgets, the crossings' one-period bound, the
+gate enables, the SRAM access, power and drop, scan shift, hold at FF, the solve and LMS
+schedules, the utilization, the mean latencies and the trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The period falls by 108 ps, and three multiplier families (filter lanes, forming
+       MACs, LMS) were within 33.6 to 72 ps of the release 1.0 clock. A rebalance out of a
+       product stage lands in the filter's accumulation loop or the MACs' accumulate loop,
+       which cannot take a register under the frozen schedule.
+     - high
+     - A trial synthesis and placement at 833 ps records each family's worst path, SLVT
+       count and the gain it needs before the layout. Every family reached its gain
+       (74.4 ps at most) from synthesis at the new period, so no rebalance was made.
+     - trial table in the design plan (Speed grade, Budgets), ``make family-report``; the
+       grade's sign-off setup slack at SS (+25.7 ps)
+   * - G2
+     - The re-planned trunk moves the mean register arrival about 40 ps earlier at SS and
+       24 ps at FF. A top level that keeps release 1.1's balance clocks its neighbours
+       late against our port registers at FF.
+     - medium
+     - The plan and the integration notes give the grade's mean latency at SS and FF (and
+       of pclk and scan_clk), and the top re-balances for the grade.
+     - ``mean_at_registers`` of the grade's routed trunk table, the means of the whole
+       sign-off run (293.2 and 172.9 ps), and its port skew (34.8 ps, limit 41.6 ps)
+   * - G3
+     - The balance target quoted set B's latest register (305.7 ps) as the solver tree's,
+       whose mean was 297.5 ps. Aimed 5 ps short of 305 ps, the small trees land near
+       305 ps again once routed.
+     - low
+     - The balance aims 5 ps short of the solver tree's mean, measured on the grade's own
+       tree at the clock tree stage (``CTS_BALANCE_SHORT_PS``).
+     - project clock check on the grade's layout (latest sink 302.6 ps, in the solver's
+       own tree; skew 37.1 ps)
+   * - G4
+     - Release 1.0 started at 52.9% of the L. A larger netlist from synthesis at the
+       faster period starts higher in the frozen outline, and a floorplan check that holds
+       utilization to 53% fails.
+     - low
+     - The floorplan check takes ``--outline-of``: it holds the grade to release 1.1's
+       outline and reports the utilization as measured.
+     - floorplan check of the grade (CI step ``fast-floorplan``, and ``make fast-checks``
+       against release 1.1's final DEF), with a smaller L as bad input in
+       ``floorplan-check-fails``
+   * - G5
+     - The frozen testbench fails its run ``test=frames +then=hangover_field`` at 833 ps on
+       release 1.1's unchanged RTL (``DROPS`` reads 0x38 for 0x39). The 300 single-stream
+       offers after an APB read start where the APB task ends. At 833 ps that instant lies
+       in the high phase of ``core_clk``, so the first offer is withdrawn at the falling
+       edge before a rising edge samples it, and the core counts 299. Over 0.800 to
+       0.960 ns in 1 ps steps the run fails at 83 of 161 periods, 0.940 and 0.942 ns among
+       them, so the releases pass only by where the ``pclk`` edges fall. Gate simulation,
+       coverage and the mutant draw need every run to pass, so they fail with it.
+     - high
+     - None in this release, because the testbench is frozen. A patch of the bench that
+       lets an offer made while ``core_clk`` is high wait for the falling edge first, or
+       aligns the frames run after each APB access, would need the request's leave. The
+       grade stands in the pending list with these four checks and is not signed off.
+     - ``signoff/pending``; the grade's sign-off bench check (fails as described); a read
+       of ``DROPS`` repeated for 600 further cycles stayed at 0x38, so the count, not its
+       copy, is short
+   * - G6
+     - The request fixes the latency at 6 cycles, but the bench and the locked goal hold it
+       only to at most 8. A grade with one more output register stage passed every run
+       that the unchanged RTL passes and printed ``latency_cycles 7``.
+     - medium
+     - The grade's configuration adds a goal of exactly 6 cycles. The grade has no RTL
+       patch, so no lockstep comparison with release 1.1's RTL was needed.
+     - goals check of the grade's sign-off (``bench_latency_cycles`` at least and at most 6)
+   * - G7
+     - The frozen check skips supply pins, and its outline item compares only the die and
+       core boxes, so nothing held the 69 M9 supply shapes to release 1.1's.
+     - medium
+     - ``layers = ["M9"]`` in the grade's ``[frozen]`` table, and the grade's LEF is
+       compared with release 1.1's byte for byte.
+     - frozen check of the grade's sign-off; ``make fast-lef-compare``, with a copy that has
+       one VDD strap moved by 0.1 um as bad input (``fast-lef-compare-fails``)

@@ -848,6 +848,67 @@ The routed latency of each gate is within 0.2 ps of release 1.0's, and the inser
 (309.3 to 346.8 ps at SS) and skew (37.5 ps) are unchanged by the project clock check of the
 release 1.1 layout, so a top level balanced to release 1.0 needs no change.
 
+Release 1.2 speed grade
+-----------------------
+
+The 1.2 GHz grade ``apolda_sic_fast`` takes the same slot as release 1.1. It is release 1.1's
+RTL synthesized and laid out again at 833 ps, so for the top level it is a different hard
+block with the same footprint. Its LEF abstract equals release 1.1's byte for byte
+(``make fast-lef-compare``: outline, notch, every pin shape, the pin order and the 69 M9 supply
+shapes), and the sign-off's frozen check holds ports, pins, pin order, outline and M9 against
+release 1.1's layout. ``make fast-views`` builds its views into ``build/fast/views/``, and the
+LEF and Liberty are committed under ``views/fast/``.
+
+What the top level sees differently:
+
+- ``core_clk`` runs at 833 ps. The port budgets keep their picoseconds (receive 375, transmit
+  470, output 425 ps from the mean arrival, APB 4.0 ns), so the block's own share is 108 ps
+  smaller on each. The crossings and the core reset are bounded by one core period, 833 ps.
+- The trunk is planned again, and the block's clock arrives about 40 ps earlier at SS and 23 ps
+  earlier at FF. The top must balance its trees to the grade's means, not release 1.1's:
+
+.. list-table:: Mean clock arrival at the registers, whole sign-off run of the grade
+   :header-rows: 1
+
+   * - clock
+     - grade, SS
+     - grade, FF
+     - release 1.1, SS
+     - release 1.1, FF
+   * - ``core_clk``
+     - 293.2 ps
+     - 172.9 ps
+     - 333.1 ps
+     - 196.0 ps
+   * - ``pclk``
+     - 308.1 ps
+     - 186.8 ps
+     - 330.1 ps
+     - 196.2 ps
+   * - ``scan_clk`` (shift)
+     - 299.0 ps
+     - 176.5 ps
+     - 338.3 ps
+     - 199.3 ps
+
+- Insertion is 265.5 to 302.6 ps at SS over 8,286 sinks (skew 37.1 ps) and 159.8 to 182.0 ps at
+  FF (skew 22.2 ps), by the project clock check. Every ``core_clk`` port register is within
+  34.8 ps of the mean at SS (limit 41.6 ps, 5% of the period).
+- The workload draws 76.4 mW at 833 ps with the SRAMs at 3.4 mW each, against 67.4 mW for
+  release 1.1, and the static drop is 0.95% a rail (whole sign-off run of the grade).
+- Worst hold is +9.5 ps at FF, in shift (+11.2 ps in func), and worst setup +25.7 ps at SS in
+  func. A top level that finds hold inside the block 4 to 6 ps worse than alone still has margin.
+- In the grade the APB ready output ``pready`` also feeds the block's write decode. The models
+  time every input's setup with the outputs at their drivers' capacitance limit, as any timing
+  model must, so with ``pready`` lightly loaded the setup of ``paddr[4]`` to ``paddr[11]``,
+  ``penable`` and ``pwrite`` reads 12 ps pessimistic at SS (5 ps at FF), against about 5.1 ns of
+  slack. The port comparison of ``make fast-views`` times the flat block at the same loads and
+  agrees with the models within 0.69 ps.
+
+The grade is not signed off. Its layout passes every timing, layout, power and deck check, but
+the frozen testbench fails one run at 833 ps by a race of its own (design review G5), and gate
+simulation, coverage and the mutant draw fail with it. The README lists what stands open.
+
 What the figures rest on
 ------------------------
 

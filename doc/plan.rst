@@ -531,3 +531,173 @@ count from the mean clock arrival at the registers.
 Crossings between pclk and core_clk carry a ``set_max_delay`` of one core period with
 ``-ignore_clock_latency`` and ``set_false_path -hold``, never a clock group, because the
 data is held stable while its request toggle is in flight.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The wider-channel modem runs the same canceller at 1.2 GHz (833 ps, 300 MS/s). The grade
+``apolda_sic_fast`` is release 1.1 cycle for cycle: the RTL is release 1.0's with the hangover
+patch, synthesized again at 833 ps, and laid out from there in release 1.1's outline with its
+pins, pin order and M9 straps. Latency (6 cycles), one beat every four cycles and the solve
+schedule are those of release 1.1. No RTL change was needed, so the grade has no patch of its
+own. Its flow is the release's (``mk/fast.mk``, build folder ``build/fast``), with the settings
+below, and its constraints are ``constraints/apolda_sic_fast.func.sdc``, where the period is set
+once and the crossings' bounds follow from it. The shift constraints are the release's.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets keep their picoseconds, so the block's share of every port path shrinks by
+the full 108 ps. Figures are from the grade's sign-off run on the layout of ``build/fast``
+(setup at SS, hold at FF, both modes), described in the closure record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at 833 ps
+     - at 941 ps
+     - grade, measured
+   * - receive pin to input register
+     - 833 - 375 - 30 = 428 ps
+     - 536 ps
+     - met, port registers within 34.8 ps of the mean (limit 41.6 ps)
+   * - transmit pin to input register
+     - 833 - 470 - 30 = 333 ps
+     - 441 ps
+     - met
+   * - output register to pin
+     - 833 - 425 - 30 = 378 ps
+     - 486 ps
+     - met
+   * - APB, pin to register and register to pin
+     - 4.0 ns of 10 ns
+     - the same
+     - met
+   * - SRAM read, clock to data 240 ps (10% derated), then one register
+     - 803 - 264 = 539 ps for the wire and setup
+     - 647 ps
+     - met
+   * - LMS error broadcast, error register to every tap-update register
+     - 803 ps, one cycle less clock to output
+     - 911 ps
+     - met, LMS family +23.4 ps at the final stage's estimate
+   * - complex multiply, 12 x 18, two pipeline stages
+     - 803 ps a stage
+     - 911 ps
+     - met, filter lanes +20.5 ps, forming MACs +26.3 ps at the final stage's estimate
+   * - gate enable, sequencer flop and one OR against the gate's own arrival
+     - 803 ps less the leaf delay
+     - 911 ps
+     - setup +296.5 ps at SS, hold +97.5 ps at FF (project clock check)
+   * - crossings, ``set_max_delay`` of one core period
+     - 833 ps
+     - 941 ps
+     - met
+
+The multiplier families share the speed, so G1 of the design review asked for a trial ahead of
+the layout. Synthesis at 833 ps and placement, with ideal clocks, gave the table below, beside
+release 1.0's first placement at 941 ps (``make family-report``, which reads the worst path into
+each family's registers and counts SLVT cells in their fan-in cones). Release 1.0 lost 27.6 ps
+from placement to sign-off (61.2 to 33.6 ps), so a family needs the period's 108 ps less what
+it kept above that loss at 941 ps. Every family gained more than it needed, from synthesis at
+the new period with SLVT taken where the paths needed it, and none called for a rebalance.
+
+.. list-table:: Trial at 833 ps, placement, ideal clocks
+   :header-rows: 1
+
+   * - family
+     - slack at 941 (release 1.0)
+     - slack at 833 (trial)
+     - gain needed
+     - gain reached
+     - SLVT in the cone, 941 / 833
+   * - filter lanes
+     - 61.2 ps
+     - 35.5 ps
+     - 74.4 ps
+     - 82.3 ps
+     - 2,232 / 3,187 of 11,033 / 11,904 cells
+   * - filter accumulation
+     - 81.0 ps
+     - 60.6 ps
+     - 54.6 ps
+     - 87.6 ps
+     - 384 / 650 of 7,553 / 7,740
+   * - LMS
+     - 80.3 ps
+     - 44.1 ps
+     - 55.3 ps
+     - 71.8 ps
+     - 643 / 966 of 4,856 / 5,071
+   * - forming MACs
+     - 71.9 ps
+     - 44.0 ps
+     - 63.7 ps
+     - 80.1 ps
+     - 618 / 723 of 4,905 / 5,260
+   * - sweep MAC
+     - 81.3 ps
+     - 51.2 ps
+     - 54.3 ps
+     - 77.9 ps
+     - 701 / 693 of 4,706 / 4,890
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers stay LVT, and SLVT is taken only on late cones, as in the release. We
+planned about 12% of cells in SLVT from the trial (1.2% after synthesis, 11.8% after the
+placement's repair), against the limit of 25%. The layout ends at 11.9% of 59,780 cells by the
+project's SLVT script on the final DEF. The
+synthesized netlist is 52,476 cells (50,241 at 941 ps), and the floorplan starts at 53.9% of
+the frozen L with halos, which the floorplan check reports as measured (G4).
+
+Trunk
+~~~~~
+
+The trunk is planned again from release 1.0's trials (Insertion margin above). The plan prices
+the port buffer and root mux together at their measured 60 ps (19.6 and 40.4 ps), takes the
+north arm straight from the root, plans the upper-leg gates without pads, and hangs the solver
+gate on the arm's last buffer 12.8 um away, since a buffer of its own cost every upper-leg sink
+about 20 ps. The bottom leg is planned at 165 ps, so that its trees end with the solver's. The
+balance aims every tree 5 ps short of the solver tree's mean, measured on the grade's own tree
+at the clock tree stage (G3), and keeps a step only where it lands nearer that aim. These
+settings are the grade's make variables (``TRUNK_ROOT_PS``, ``TRUNK_NORTH_FROM``,
+``TRUNK_UPPER_PADS``, ``TRUNK_SOLVER_HOP``, ``TRUNK_GATE_TARGET_PS``, ``CTS_BALANCE_SHORT_PS``),
+and are empty for the releases, whose trunk is unchanged.
+
+.. list-table:: Grade trunk, planned at floorplan and routed (SS, project clock check)
+   :header-rows: 1
+
+   * - gate
+     - position (um)
+     - planned
+     - routed
+     - against the plan
+   * - ``u_gate_lms``
+     - 141.2, 27.5
+     - 166.1 ps
+     - 155.8 ps
+     - -10.3 ps
+   * - ``u_gate_set_a``
+     - 27.8, 86.1
+     - 173.9 ps
+     - 166.8 ps
+     - -7.1 ps
+   * - ``u_gate_set_b``
+     - 81.2, 86.1
+     - 150.0 ps
+     - 161.6 ps
+     - +11.6 ps
+   * - ``u_gate_solver``
+     - 120.3, 86.1
+     - 127.2 ps
+     - 135.4 ps
+     - +8.2 ps
+
+Insertion is 265.5 to 302.6 ps at SS over 8,286 sinks (skew 37.1 ps) and 159.8 to 182.0 ps at
+FF, against the limit of 350 ps, so the grade keeps 47 ps where release 1.0 keeps 3.2 ps. The
+latest sink is in the solver's own tree (``u_reacq_solver.window[7][25]``). The mean arrival
+at the registers, which the top level balances to, is 293.2 ps at SS and 172.9 ps at FF (whole
+sign-off run), 39.9 and 23.1 ps earlier than release 1.1's 333.1 and 196.0 ps.

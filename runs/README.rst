@@ -190,3 +190,33 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - n/a
      - 23,920 / 40,092 / 60,208 solve cycles at 8 sweeps
      - `solve taps <solve_taps.rst>`_
+   * - speed grade: trial synthesis and placement at 833 ps, release 1.1's RTL
+     - working tree of ``32d1eab``
+     - detailed placement
+     - +35.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,413 um2, 54,575 cells
+     - `grade closure <fast_closure.rst>`_
+   * - speed grade runs 1 to 3: trunk re-planned, solver gate on the arm, pins from release 1.1's LEF (on release 1.0's RTL by a fault of the grade's make file)
+     - working tree of ``098a2b4``
+     - GDS, flow final stage
+     - +23.5, +28.0, +25.8 (final stage)
+     - 0
+     - +11.2, +12.6, +9.9 (final stage)
+     - 0
+     - not run
+     - superseded by run 4
+     - `grade closure <fast_closure.rst>`_
+   * - speed grade run 4, release 1.1's RTL, whole sign-off run (``-j 8``)
+     - working tree of ``946c2f1``
+     - GDS, SIGNOFF FAIL: the frozen testbench's frames run at 833 ps (G5), record
+     - +25.7
+     - 0
+     - +9.5
+     - 0
+     - 0 (default draw)
+     - 8,792 um2, 59,780 cells
+     - `grade closure <fast_closure.rst>`_

@@ -17,6 +17,24 @@ apolda_sic,solve_cycles_at_16_taps,38533.1
 apolda_sic,synth_cells,50241
 apolda_sic,timed_endpoints,34500
 apolda_sic,wire_length_um,319467
+apolda_sic_fast,bench_cycles_per_sample,4
+apolda_sic_fast,bench_latency_cycles,6
+apolda_sic_fast,bench_solve_cycles,60208
+apolda_sic_fast,bench_taps,20
+apolda_sic_fast,cell_area_um2,8792.31
+apolda_sic_fast,core_area_um2,36741.6
+apolda_sic_fast,die_area_um2,37625.7
+apolda_sic_fast,excepted_endpoints,210
+apolda_sic_fast,exceptions,19
+apolda_sic_fast,hold_slack_ns,0.00946
+apolda_sic_fast,max_delays_ns,10.833
+apolda_sic_fast,period_ns,0.833
+apolda_sic_fast,power_mw,76.4172
+apolda_sic_fast,setup_slack_ns,0.025696
+apolda_sic_fast,solve_cycles_at_16_taps,38533.1
+apolda_sic_fast,synth_cells,52476
+apolda_sic_fast,timed_endpoints,34548
+apolda_sic_fast,wire_length_um,324406
 apolda_sic_hangover,bench_cycles_per_sample,4
 apolda_sic_hangover,bench_latency_cycles,6
 apolda_sic_hangover,bench_solve_cycles,60208
