@@ -7,11 +7,11 @@ MUTANT_PROOFS     ?= mutant_104_tap_index_guard mutant_seed11_23_reseed_index_re
                      mutant_seed23_92_form_second_reset mutant_seed23_109_divider_clamp mutant_seed37_0_scale_sum_bit
 MUTANT_PROOF_BAD  := mutant_file_load_guard
 
-.PHONY: mutant-proof mutant-proof-fails ram-enables ram-enables-fails
+.PHONY: mutant-proof mutant-proof-fails mutant-proof-lms mutant-proof-lms-fails ram-enables ram-enables-fails
 
 # Each proof is one yosys and then one ABC process, so they run four at a time.
 mutant-proof:
-	$(MAKE) --no-print-directory -j 4 $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+	$(MAKE) --no-print-directory -j 4 $(addprefix mutant-proof-,$(MUTANT_PROOFS)) $(addprefix mutant-proof-lms-,$(MUTANT_PROOFS_LMS))
 
 mutant-proof-%:
 	taskset -c $(MUTANT_PROOF_CPUS) checks/mutant_proofs/prove.sh tests/cases/$*.patch $(MUTANT_PROOF_DIR)/$*
@@ -21,6 +21,26 @@ mutant-proof-fails:
 	out=$$($(MAKE) --no-print-directory mutant-proof-$(MUTANT_PROOF_BAD)); status=$$?; echo "$$out"; \
 		test $$status -ne 0 && echo "$$out" | grep -q '^PROOF FAIL: .* has a counterexample, the copies differ in cycle'
 	@echo "the proof failed on the observable mutation, as it should"
+	$(MAKE) --no-print-directory mutant-proof-lms-fails
+
+# LMS mutations that PDR leaves undecided on the whole block, proved on lms_update alone under
+# the input rule that the rest of the block is proved to keep
+MUTANT_PROOFS_LMS ?= mutant_seed23_93_lms_mask mutant_seed37_99_lms_round
+
+mutant-proof-lms:
+	$(MAKE) --no-print-directory -j 2 $(addprefix mutant-proof-lms-,$(MUTANT_PROOFS_LMS))
+
+mutant-proof-lms-%:
+	taskset -c $(MUTANT_PROOF_CPUS) checks/mutant_proofs/prove_lms.sh tests/cases/$*.patch $(MUTANT_PROOF_DIR)/lms_$*
+
+# A rounding constant of twice its value changes the deltas, and an LMS clock held for 4
+# cycles after a beat breaks the input rule.
+mutant-proof-lms-fails:
+	out=$$($(MAKE) --no-print-directory mutant-proof-lms-mutant_lms_round_doubled); status=$$?; echo "$$out"; \
+		test $$status -ne 0 && echo "$$out" | grep -q '^PROOF FAIL: .* has a counterexample, the copies differ in cycle'
+	out=$$($(MAKE) --no-print-directory mutant-proof-lms-mutant_lms_busy_short); status=$$?; echo "$$out"; \
+		test $$status -ne 0 && echo "$$out" | grep -q '^PROOF FAIL: .* the gate copy feeds lms_update outside its input rule in cycle'
+	@echo "the LMS unit proof failed on the changed deltas and on the broken input rule, as it should"
 
 # testbench runs with the enable checks bound into the block
 RAM_ENABLE_DIR   ?= build/ram_enables

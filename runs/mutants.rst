@@ -233,3 +233,260 @@ again, and ``make model-test`` passes.
 
 Not run: the whole sign-off run, CI as a whole, and the sign-off run of the release 1.1
 configuration. That configuration's testbench patch still applies to the new testbench.
+
+Open mutants after release 1.1, and draws on the release 1.1 RTL
+----------------------------------------------------------------
+
+This round took up the survivors that were still open above, and drew mutants on the
+release 1.1 RTL, which the speed grade shares. We first ran the seed 23 draw of release 1.0
+again to regenerate the patches. It gave the figures above (27 of 30, 15 of 20, survivors
+13, 17, 22, 92, 93, 102, 108 and 109, 368 s), so the mutant numbers below are those of the
+table. All runs were on cores 10 to 13, which other jobs on the machine also loaded (a load
+average of about 17 on 15 cores), so the times are wall-clock times on a busy machine.
+
+Mutant 22 (seed 23)
+~~~~~~~~~~~~~~~~~~~
+
+``mutant_seed23_22_tag_shift_reset.patch`` gives ``tag_arriving`` the reset value
+``5'b10000``, which is the draw's change (``bit 4 of a constant inverted in 'if (rst)
+begin', in the logic of u_reacq_solver.tag_arriving``). ``prove.sh`` kept the solver's
+state, its forming registers, the three row tags, the window, the operand selects and both
+forming MACs (67 flop cells, 359 cut). After correspondence the miter still had 3,009
+registers, most of them the two copies' windows, which differ after a reset and so have no
+partner. PDR was in frame 4 when its 900 s ran out (16 min 16 s with the miter). ABC's
+inductive step on the same miter reached 20 frames in 600 s without a result. The reason
+below stands and the mutant stays open, since an invariant has to tie each window row to
+the number of rows shifted in since the solve started.
+
+Mutants 93 (seed 23) and 99 (seed 37)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants load an LMS register (the clamp mask of the low multiplier, and the rounding
+constant) in every LMS cycle without ``in_valid``, and the previous proofs with PDR were
+undecided after 900 s. We tried three more formulations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - formulation
+     - time
+     - outcome
+   * - K-step induction on the whole-block miter of ``prove.sh``
+     - 400 s of bounded check, then 4 s (93) and 2 s (99) of induction
+     - undecided: no difference in 12 frames from reset, but not inductive up to 12 frames,
+       since the cut flops let the step start from unreachable states
+   * - PDR on a miter of ``lms_update`` alone whose inputs keep the rule below (first form,
+       without the exception for reset and wake)
+     - 600 s
+     - undecided, still in frame 4
+   * - ``prove_lms.sh``: the input rule proved of the block by PDR, then K-step induction
+       on the ``lms_update`` miter under that rule
+     - 39 s (93) and 203 s (99), side by side
+     - **proved**, the rule with an invariant of 63 clauses on both copies, the unit miter
+       inductive in 6 steps with no difference in the first 7 frames from reset
+
+The input rule makes exact the reading argument of the first table of open mutants. After an
+LMS edge that samples ``lms_valid``, the next three ``core_clk`` edges are LMS edges with
+``lms_valid`` at 0 and the same ``lms_step``, unless one of them clears the LMS pipeline (a
+core reset, or the first edge after the gate reopens). The mask and constant are used at the
+third and fourth edge after the load, so both copies then hold the same values. The first
+form of the rule had no exception for a core reset, which closes the LMS gate after the
+reset edge, and PDR found a counterexample to it in cycle 8. The unit miter compares
+``delta_low`` and ``delta_high`` only with ``delta_valid``, as the filter takes them, and
+the other outputs at every edge.
+
+The checks were seen to fail. A rounding constant of twice its value
+(``mutant_lms_round_doubled.patch``) has a counterexample in cycle 4, and an LMS clock held
+for 4 cycles after a beat, not 12 (``mutant_lms_busy_short.patch``), breaks the rule in
+cycle 8 (``PROOF FAIL: with mutant_lms_busy_short.patch the gate copy feeds lms_update
+outside its input rule in cycle 8``). With the rule switched off, the unit miter of either
+mutant has a counterexample in frame 4. ``make mutant-proof`` now runs both proofs beside
+the six of ``prove.sh``, and ``make mutant-proof-fails`` runs both bad inputs after its own.
+The two bad inputs alone took 1 min 47 s, and the eight proofs with the three bad inputs
+6 min 57 s, four at a time.
+
+Mutant 13 (seed 23)
+~~~~~~~~~~~~~~~~~~~
+
+The mutant ties ``scan_clk`` to 0 at the ``pclk`` root mux, so the register file sees no
+edge in scan mode. ``tests/scan_mode_tb.sv`` holds ``scan_mode`` at 1 and ``scan_en`` at 0,
+keeps ``core_clk`` and ``pclk`` low and runs ``scan_clk`` at 100 MHz. Both resets fall
+before its first edge and rise between edges, and the bench then reads ``ID`` and the reset
+values, writes ``STEP``, ``SWEEPS`` and ``CTRL``, reads them back, and expects ``pslverr``
+on a write to ``STATUS``. It is an ``[[extra_bench]]`` of the release 1.1 and speed grade
+configurations, so it counts in their mutant and coverage checks but not at a release.
+``make scan-capture scan-capture-fails`` runs it from starts of zeros, ones and random
+values on the RTL that ``SIM_DESIGN`` names, and on a copy with
+``mutant_seed23_13_pclk_scan_clock.patch``. On both releases' RTL it passed from all three
+starts and failed on the mutant from all three, in 13 to 19 s for each release:
+
+::
+
+    BENCH FAIL [scan_apb] scan_clk edge 14: APB read of 0x01c: pready is 0 in the access phase
+    BENCH FAIL [scan_apb] scan_clk edge 15: ID reads ffffffff with pslverr 1, not 12, 16 or 20 taps
+
+The second line is the start of all ones, where ``pready`` stays at its start value.
+
+Draws on the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's draws did not run. With no mutant on, one run of the design's own bench fails
+at the grade's period, so the check stops before any mutant:
+
+::
+
+    ERROR mutants      0 of 1 items passed, 297 s
+            error run: with no mutant on, run test=frames,then=hangover_field of apolda_sic_tb does
+            not pass on the RTL as Yosys reads it: BENCH FAIL [frames] cycle 941: APB read of 0x014
+            (drops wrap at 256): got 38000000, expected 39000000
+
+The default draw stopped there after 301 s and seed 11 after 262 s, and we stopped seed 37.
+The same run fails on the RTL in the simulator at ``+period_ns=0.833`` and passes at 0.941.
+A probe in a copy of the testbench showed that the block and the testbench's own count of
+dropped offers agree, at 312 (56 modulo 256) at 0.833 ns and 313 at 0.941 ns. The run
+expects 13 + 300, so at the shorter period one of the 300 single-stream offers is not made
+as a drop, and the fixed expectation is what fails. The design review (section Release 1.2
+speed grade, row G5) traces it to the first offer after the APB read, which starts in the
+high phase of ``core_clk`` and is withdrawn before a rising edge samples it. The testbench
+of release 1.1 is frozen, so the grade's mutant check, and its bench check with the same
+run, cannot pass until that run is mended. The pending list now carries the grade's
+mutants row for this reason.
+
+Since the grade's function is exactly release 1.1's, we took the same three draws on the
+release 1.1 configuration, whose design has the same RTL and testbench at 0.941 ns, and
+seed 23 as well, which draws mutant 13. The draw depends on the RTL's text alone, so these
+are the draws the grade would get. "Own bench" is
+the design's testbench alone, which is what binds at a release, and "with the extra bench"
+adds the scan capture bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - own bench, all
+     - own bench, control
+     - with the extra bench, all
+     - with the extra bench, control
+     - survivors
+     - time
+   * - default
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+     - 20, 103
+     - 490 s
+   * - seed 11
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+     - 9, 23, 90, 111
+     - 459 s
+   * - seed 37
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+     - 0, 19, 99, 106
+     - 446 s
+   * - seed 23
+     - 27 of 30
+     - 15 of 20
+     - **28 of 30**
+     - 15 of 20
+     - 17, 22, 92, 93, 102, 108, 109
+     - 432 s
+
+Every survivor is a mutation that the tables above already list for release 1.0, in code
+that the ECO of release 1.1 leaves as it was (the patch changes only the register file, the
+top, the clip detector and the settings link). Some have other numbers in this draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - answered by
+   * - 20 (default)
+     - matrix macro chip enable stuck at 1
+     - the matrix enable check (mutant 20 of the release 1.0 default draw)
+   * - 103 (default)
+     - the ``state == LOAD`` guard of ``tap_rd_index`` stuck at 1
+     - the proof ``mutant_104_tap_index_guard``
+   * - 9, 111 (seed 11)
+     - set B gate enable stuck at 1, and set B macros enabled at every edge of their clock
+     - the set B enable checks
+   * - 23, 90 (seed 11)
+     - ``reseed_index`` reset to 2, and ``sweeps`` loaded in every cycle of ``IDLE``
+     - the proofs of the same names
+   * - 0 (seed 37)
+     - bit 4 of the solution scale's low partial sum inverted
+     - the proof ``mutant_seed37_0_scale_sum_bit``
+   * - 99 (seed 37)
+     - the LMS rounding constant loaded in every LMS cycle without ``in_valid``
+     - ``prove_lms.sh`` (above)
+   * - 106 (seed 37)
+     - the LMS busy count that never runs out
+     - the LMS clock check
+   * - 19 (seed 37)
+     - the first stage of the core side's APB reset synchronizer stuck at 1
+     - left open (below)
+   * - 17 (seed 23)
+     - the LMS gate on the inverted core clock
+     - the LMS clock check
+   * - 92, 109 (seed 23)
+     - bit 9 of ``form_second``'s reset value inverted, and the divider's clamp flag
+       loaded in every cycle without ``start``
+     - the proofs of the same names
+   * - 93 (seed 23)
+     - the LMS clamp mask loaded in every LMS cycle without ``in_valid``
+     - ``prove_lms.sh`` (above)
+   * - 22, 102, 108 (seed 23)
+     - as in the first table
+     - left open (below)
+
+The command set aside mutant 19 of the default draw (a clock gate's test pin), 102 of
+seed 11 and 22 of seed 37 (write data of an idle snapshot macro) by its own rule. In
+seed 23 the scan capture bench caught mutant 13 (``caught, apolda_sic_scan_tb.default``),
+the one mutant that it adds.
+
+Left open now
+~~~~~~~~~~~~~
+
+Mutants 93 and 99 are proved, and mutant 13 is caught by the scan capture bench, in the
+release 1.1 and grade configurations and by ``make scan-capture`` on either release's RTL.
+Four stay open, each for the reason given in the first table, and the Apolda-SIC interface
+leaves the timing of three of them open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - what leaves it open
+   * - 22 (seed 23)
+     - the reset value of ``tag_arriving.shift`` is 1
+     - No output changes, and the proof above was undecided within 900 s.
+   * - 102 (seed 23)
+     - ``SOLVE_CYCLES``'s copy taken at every ``pclk`` edge
+     - Section Registers says only that the status fields follow the core within a few
+       ``pclk`` cycles.
+   * - 108 (seed 23)
+     - the first stage of the status request synchronizer inverted
+     - The same sentence of section Registers. The first copy after a reset arrives two
+       ``pclk`` edges earlier.
+   * - 19 (seed 37)
+     - the first stage of the core side's APB reset synchronizer stuck at 1
+     - Section Resets fixes when each domain leaves its own reset, but not the cycle in
+       which the core takes the reset image after ``presetn`` alone, so a core side that
+       leaves reset one ``core_clk`` cycle earlier still meets it.
+
+With the extra bench, ``signoff run signoff/apolda_sic_hangover.toml --only
+design,bench,coverage -j 4`` passed in 4 min 34 s, with line coverage 100% and branch
+coverage 99.0% (98.8% by the design's testbench alone). ``make mutant-proof
+mutant-proof-fails`` passed as above, and ``signoff lock`` passed.
+
+Not run: the grade's draws, for the reason above, the whole sign-off run of any
+configuration, and CI as a whole. The proofs of release 1.0's patches and the enable checks
+were not run again on the release 1.1 RTL, since the code that they cover is unchanged.
