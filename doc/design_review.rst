@@ -287,7 +287,10 @@ schedules, the utilization, the mean latencies and the trunk.
        grade stands in the pending list with these four checks and is not signed off.
      - ``signoff/pending``; the grade's sign-off bench check (fails as described); a read
        of ``DROPS`` repeated for 600 further cycles stayed at 0x38, so the count, not its
-       copy, is short
+       copy, is short; ``make fast-bench-offer``, where a copy of the bench whose offers
+       wait for the falling edge when called in the high phase passes all 12 runs at 833 ps
+       and the frames run at all 161 periods, and ``fast-bench-offer-fails`` (the frozen
+       bench fails at 833 ps), both in CI
    * - G6
      - The request fixes the latency at 6 cycles, but the bench and the locked goal hold it
        only to at most 8. A grade with one more output register stage passed every run

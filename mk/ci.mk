@@ -6,10 +6,10 @@ include tools/eqcheck.mk
 
 CI_DIR   := build/ci
 CI_STEPS := function function-hangover mutant-proof ram-enables model cases flow equivalence early floorplan \
-            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan
+            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan fast-bench-offer
 # Steps joined by + run one after the other, since each needs the last one's layout or shares
 # its cores; the chains run side by side.
-CI_CHAINS := function function-hangover mutant-proof+ram-enables model+cases+floorplan-fails \
+CI_CHAINS := function function-hangover mutant-proof+ram-enables model+cases+floorplan-fails+fast-bench-offer \
              flow+equivalence+early+floorplan fast-flow+fast-equivalence+fast-early+fast-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -108,3 +108,8 @@ ci-fast-early:
 ci-fast-floorplan:
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(FAST_FLOW)/5_detail_place.def \
 	    FLOORPLAN_CHECK_CHAINS=$(FAST_FLOW)/scan_chains.txt FLOORPLAN_CHECK_OUTLINE=tests/cases/floorplan_outline_frozen.def
+
+# The grade's RTL under the frozen testbench with its offer race mended, and the frozen bench
+# failing its frames run at 833 ps (design review G5)
+ci-fast-bench-offer:
+	$(MAKE) --no-print-directory fast-bench-offer fast-bench-offer-fails
