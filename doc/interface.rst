@@ -21,6 +21,11 @@ of 4 (section Clip flag gives the exact condition). Software written for release
 may need a change, because a whole-word write of ``GUARD`` also writes ``HANGOVER``
 (section Registers). Everything else on this page holds for both releases.
 
+The speed grade of release 1.1 (``apolda_sic_fast``, release 1.2) runs ``core_clk`` at
+1.2 GHz and behaves as release 1.1 cycle for cycle. Every figure on this page that is counted
+in ``core_clk`` cycles (latency, beat spacing, ``SOLVE_CYCLES``) holds for it unchanged, so
+the sample rate is 300 MS/s. Figures in ``pclk`` cycles are unchanged.
+
 Ports
 -----
 
@@ -39,7 +44,7 @@ use ``pclk``.
      - in
      - 1
      -
-     - core clock, 1.0625 GHz
+     - core clock, 1.0625 GHz (1.2 GHz in the speed grade ``apolda_sic_fast``)
    * - ``core_rst_n``
      - in
      - 1
