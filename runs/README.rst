@@ -220,3 +220,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (default draw)
      - 8,792 um2, 59,780 cells
      - `grade closure <fast_closure.rst>`_
+   * - speed grade run 4, record run (``-j 12 --record``) and four more DRC draws
+     - working tree of ``7cd176a``
+     - GDS, SIGNOFF OPEN, open only on the frozen testbench's frames run (G5)
+     - +25.7
+     - 0
+     - +9.5
+     - 0
+     - 0 (five draws, about 161 of 392 windows)
+     - 8,792 um2, 59,780 cells
+     - `grade closure <fast_closure.rst>`_

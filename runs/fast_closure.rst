@@ -174,6 +174,53 @@ the falling edge). On the grade's RTL at 833 ps all 12 runs pass, with ``latency
 failing its frames run at 833 ps). So the RTL meets the run once the bench's race is removed.
 The patched copy stays beside the sign-off and does not replace its bench check.
 
+DRC in five draws
+-----------------
+
+The drc group ran on the grade's layout of run 4 with five draws of 79 windows each, the
+default draw in the record run (``signoff run signoff/apolda_sic_fast.toml -j 12 --record``)
+and four more, each into its own folder (``signoff run signoff/apolda_sic_fast.toml --only drc
+--seed N -j 4 --out build/fast/drc_seedN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - windows
+     - judged markers
+     - markers in rules that stock blocks break
+     - time
+   * - default
+     - 79
+     - 0
+     - 42,136
+     - in the whole run
+   * - seed 2
+     - 79
+     - 0
+     - 41,281
+     - 848 s
+   * - seed 3
+     - 79
+     - 0
+     - 41,705
+     - 1,011 s
+   * - seed 4
+     - 79
+     - 0
+     - 42,395
+     - 952 s
+   * - seed 5
+     - 79
+     - 0
+     - 40,460
+     - 789 s
+
+The five draws together covered about 161 of the die's 392 windows, read back as in the
+release 1.1 record from the centre of the shapes in each draw's clipped GDS (which put two
+windows of seed 2 in one cell of the grid). About 231 windows, some 59% of the L, were never
+checked.
+
 Margins beside release 1.0
 --------------------------
 
@@ -219,6 +266,7 @@ What failed or went unchecked
   request asked for could not run on its configuration.
 - Runs 1 to 3 laid out release 1.0's RTL. Their trunk figures carried over to run 4 within a
   few ps, but their timing is not the grade's.
+- About 59% of the die's DRC windows were not judged in any of the five draws.
 - The port registers are 34.8 ps from the mean against a limit of 41.6 ps, closer than in the
   release, since the earlier trunk leaves the port branches further from the mean.
 - The SLVT share of the final DEF (11.9% of 59,780 cells by the project's script) is above
