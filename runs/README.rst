@@ -230,3 +230,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (five draws, about 161 of 392 windows)
      - 8,792 um2, 59,780 cells
      - `grade closure <fast_closure.rst>`_
+   * - release 1.2: ``make signoff`` from a clean checkout (three designs), then the release run of the grade
+     - ``26f6dd6``
+     - GDS; SIGNOFF PASS for releases 1.0 and 1.1, SIGNOFF OPEN for the grade, release run of the grade SIGNOFF FAIL (G5); project checks PASS
+     - +25.7 (grade)
+     - 0
+     - +9.5 (grade)
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,792 um2, 59,780 cells (grade)
+     - `clean checkout <signoff_clean.rst>`_

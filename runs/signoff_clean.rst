@@ -224,3 +224,66 @@ Excerpts of the sign-off report of release 1.1 (``b731945``)::
 The frozen items pass with the 29 removed cells and 20 changed clock sinks that ``except``
 names. The CI run on a clean clone of ``b731945`` passed its 11 steps in 21 min 38 s beside
 this build.
+
+Release 1.2 speed grade from a clean checkout
+---------------------------------------------
+
+``make signoff`` in a fresh clone of ``26f6dd6`` with an empty build folder rebuilt release 1.0
+to GDS and its views, the release 1.1 ECO and its views, and the speed grade from its own
+synthesis at 833 ps to its views, and ran the three sign-off configurations and the three sets
+of project checks. It took 87 min 16 s and ended with exit 0, with ``.ci/run`` running on the
+same machine twice during it (clones of ``26f6dd6`` and ``eee7c75``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - project checks
+   * - ``signoff/apolda_sic.toml`` (release 1.0)
+     - SIGNOFF PASS, 29 passed, record 20 of 20
+     - +33.6 / +5.8
+     - all PASS
+   * - ``signoff/apolda_sic_hangover.toml`` (release 1.1)
+     - SIGNOFF PASS, 30 passed, record 20 of 20
+     - +33.6 / +5.9
+     - all PASS, with the scan capture bench
+   * - ``signoff/apolda_sic_fast.toml`` (speed grade)
+     - SIGNOFF OPEN, 26 passed, open: bench, coverage, mutants, gatesim (the frozen
+       testbench's frames run at 833 ps, design review G5); frozen 5 of 5, goals 7 of 7,
+       record 20 of 20
+     - +25.7 / +9.5
+     - all PASS (scan shift through 8 chains, reset state, clock targets, SLVT 11.9%,
+       floorplan and chains against release 1.1's outline, LEF read-back, LEF equal to
+       release 1.1's and its bad input, scan capture)
+
+The final DEF and the LEF and Liberty views of releases 1.0 and 1.1 are byte for byte those of
+the earlier builds (``f0f5c3d2`` and ``624420b2`` for the two final DEFs by sha256), although
+the trunk plan, clock tree, floorplan, final stage and views scripts changed for the grade, so
+the grade's settings leave the releases as they were. The grade's final DEF is that of the
+staged run 4 (``cad68ea8``), and its views equal the committed ones.
+
+``signoff run signoff/apolda_sic_fast.toml --release -j 12`` on that build then took
+16 min 53 s and gave ``SIGNOFF FAIL apolda_sic_fast (not signed off): 26 passed; failed:
+bench, coverage, mutants, gatesim; not applicable: lock, antenna, levels, faults``, since a
+release run takes no pending row. The grade is not signed off.
+
+Excerpts of the report of that release run::
+
+    slack    setup/func/SS              0.025696 ns (at least 0), u_cancel_filter.operand_x[1][3]$_DFF_P_/QN to u_cancel_filter.group_lane[1].u_multip
+    slack    hold/func/FF               0.011185 ns (at least 0), u_reacq_solver.reseed_data[2]$_SDFFE_PP0P_/QN to u_cancel_filter.taps[16][5]$_SDFFE_
+    slack    hold/shift/FF              0.00946 ns (at least 0), u_apb_reset_sync.rst_n_sync$_DFF_PN0_/QN to u_config_sync.u_apb_up_sync.stage1$_SDFF_
+    ir       drop/VDD                   0.94543 % (at most 2), 6.62 mV at u_snapshot_unit.u_set_a_tx_lo.u_macro (7.26, 113.28)
+    frozen   pins                       0 changes
+    frozen   layer/M9                   0 changes
+    goals    bench_latency_cycles/max   6 (at most 6)
+    rebuilt  views/fast/apolda_sic.lef  equals build/fast/views/apolda_sic.lef
+    power    total                      76.42 mW on the run test=workload, mode func, corner TT
+    equiv    registers                  8435 of 8435 registers' next states proved equal to the synthesised netlist
+    bench    run/test=frames,then=hango BENCH FAIL [frames] cycle 941: APB read of 0x014 (drops wrap at 256): got 38000000, expected 39000000
+    bench    clock/core_clk             period_ns is 0.833; the runs applied 0.833 ns
+
+``.ci/run`` on a clean clone of ``eee7c75`` passed its 16 steps in 15 min 32 s, beside this
+build. The commits after ``26f6dd6`` up to it add the LMS proofs, the grade's bench-offer check,
+a line of the interface and records, and change no layout script or configuration.
