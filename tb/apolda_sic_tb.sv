@@ -455,6 +455,7 @@ module apolda_sic_tb;
 
   task automatic offer(input bit tx_valid, input bit rx_valid, input logic [23:0] tx, input logic [23:0] rx,
                        output int serial);
+    if (core_clk === 1'b1) @(negedge core_clk);
     tx_tvalid = tx_valid;
     rx_tvalid = rx_valid;
     tx_tdata = tx;
