@@ -15,3 +15,8 @@ pnr_run        = $(PNR) -no_splash -exit -threads $(1) -log $(2) $(3)
 # simulation and equivalence, for the targets under mk/
 SIM           := poppy
 EQUIV         := eqcheck
+
+# rule files of the tools, brought in here so that the build names no tool outside tools/
+include tools/eqcheck.mk tools/netlist_sim.mk tools/rtl_sim.mk
+# their targets are not the default goal: the Makefile's first target stays it
+.DEFAULT_GOAL :=
