@@ -1,7 +1,6 @@
 # Project checks of the targets that sign-off does not measure. Each one has a -fails target
 # that feeds it a bad input and passes only when the check catches it.
 
-include tools/netlist_sim.mk
 
 CHECKS_DIR    ?= build/checks
 CHECK_FLOW    ?= build/flow

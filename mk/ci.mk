@@ -2,7 +2,6 @@
 # counts them. A step that cannot run counts as failed. A step whose name stands in
 # signoff/pending is a listed miss: it still runs and prints, and is counted as open.
 
-include tools/eqcheck.mk
 
 CI_DIR   := build/ci
 CI_STEPS := function function-hangover mutant-proof ram-enables model cases flow equivalence early floorplan \

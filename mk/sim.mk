@@ -61,8 +61,7 @@ sim: $(SIM_BINARY)
 # on another copy of both (SOLVE_SRC=build/eco/hangover/src after make eco-source). The count
 # is set by a configuration around the unchanged testbench, which also reports the sweeps that
 # each solve ran. Verilator cannot set a parameter below the top, so these runs use the
-# simulator of tools/rtl_sim.mk.
-include tools/rtl_sim.mk
+# simulator whose rule is in tools/.
 
 SOLVE_DIR     ?= build/solve_taps
 SOLVE_SRC     ?= .
