@@ -2,13 +2,12 @@
 # counts them. A step that cannot run counts as failed. A step whose name stands in
 # signoff/pending is a listed miss: it still runs and prints, and is counted as open.
 
-
 CI_DIR   := build/ci
-CI_STEPS := function function-hangover mutant-proof ram-enables model cases flow equivalence early floorplan \
-            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan fast-bench-offer
+CI_STEPS := function function-hangover function-fast mutant-proof ram-enables model cases flow equivalence early floorplan \
+            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan phase-sweep-fails
 # Steps joined by + run one after the other, since each needs the last one's layout or shares
 # its cores; the chains run side by side.
-CI_CHAINS := function function-hangover mutant-proof+ram-enables model+cases+floorplan-fails+fast-bench-offer \
+CI_CHAINS := function function-hangover function-fast mutant-proof+ram-enables model+cases+floorplan-fails+phase-sweep-fails \
              flow+equivalence+early+floorplan fast-flow+fast-equivalence+fast-early+fast-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -56,6 +55,11 @@ ci-function:
 ci-function-hangover:
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-hangover
+
+# The same checks on the speed grade: release 1.1's RTL and testbench at 833 ps
+ci-function-fast:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-fast
 
 # The two mutants that the testbench cannot see, each with its bad-input run
 ci-mutant-proof:
@@ -108,7 +112,7 @@ ci-fast-floorplan:
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(FAST_FLOW)/5_detail_place.def \
 	    FLOORPLAN_CHECK_CHAINS=$(FAST_FLOW)/scan_chains.txt FLOORPLAN_CHECK_OUTLINE=tests/cases/floorplan_outline_frozen.def
 
-# The grade's RTL under the frozen testbench with its offer race mended, and the frozen bench
-# failing its frames run at 833 ps (design review G5)
-ci-fast-bench-offer:
-	$(MAKE) --no-print-directory fast-bench-offer fast-bench-offer-fails
+# The clock-phase sweep's bad input: release 1.1's bench without the line of design review G5
+# fails its frames run at 833 ps. The sweep itself runs outside CI (runs/phase_sweep.rst).
+ci-phase-sweep-fails:
+	$(MAKE) --no-print-directory phase-sweep-fails PHASE_CPUS=12

@@ -70,36 +70,3 @@ fast-signoff: fast-final
 	signoff run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	exit $$status
-
-# The frozen testbench fails its frames run at 833 ps by a race of its own (design review G5):
-# after an APB access its first offer can start while core_clk is high and be withdrawn at the
-# falling edge before any rising edge samples it. These runs show that the grade's RTL passes
-# every run once an offer made in the high phase waits for the falling edge
-# (grades/fast/tb_offer_phase.patch, on a copy of the bench), also over periods from 0.800 to
-# 0.960 ns. They stand beside the sign-off's bench check and do not replace it.
-FAST_OFFER     := $(FAST)/bench_offer
-FAST_OFFER_TB  := $(FAST_OFFER)/apolda_sic_tb.sv
-FAST_SWEEP     := $(shell seq 0.800 0.001 0.960)
-
-.PHONY: fast-bench-offer fast-bench-offer-fails
-fast-bench-offer: eco-source
-	rm -rf $(FAST_OFFER)
-	mkdir -p $(FAST_OFFER)
-	cp $(ECO_SRC)/tb/apolda_sic_tb.sv $(FAST_OFFER_TB)
-	patch -d $(FAST_OFFER) -p1 --fuzz=0 --no-backup-if-mismatch < grades/fast/tb_offer_phase.patch
-	$(MAKE) --no-print-directory sim SIM_DESIGN=$(FAST_DESIGN) SIM_BENCH=$(FAST_OFFER_TB) SIM_DIR=$(FAST_OFFER)/sim
-	@failed=0; \
-	for period in $(FAST_SWEEP); do \
-	    log=$(FAST_OFFER)/sim/runs/frames_$$period.log; \
-	    ./$(FAST_OFFER)/sim/obj/Vapolda_sic_tb +test=frames +then=hangover_field +period_ns=$$period > $$log 2>&1 < /dev/null; \
-	    grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log || { failed=$$((failed + 1)); echo "frames at $$period ns: FAIL"; }; \
-	done; \
-	echo "frames run over $(words $(FAST_SWEEP)) periods from 0.800 to 0.960 ns: $$failed failed"; \
-	test $$failed -eq 0
-
-# the frozen bench itself at 833 ps, which must fail its frames run as sign-off saw it
-fast-bench-offer-fails: eco-source
-	! $(MAKE) --no-print-directory sim SIM_DESIGN=$(FAST_DESIGN) SIM_DIR=$(FAST)/bench_frozen/sim
-	grep -q 'BENCH FAIL \[frames\] .*drops wrap at 256): got 38000000, expected 39000000' \
-	    '$(FAST)/bench_frozen/sim/runs/test=frames,then=hangover_field.log'
-	@echo "the frozen bench failed its frames run at 833 ps, as sign-off saw it"
