@@ -281,16 +281,19 @@ schedules, the utilization, the mean latencies and the trunk.
        them, so the releases pass only by where the ``pclk`` edges fall. Gate simulation,
        coverage and the mutant draw need every run to pass, so they fail with it.
      - high
-     - None in this release, because the testbench is frozen. A patch of the bench that
-       lets an offer made while ``core_clk`` is high wait for the falling edge first, or
-       aligns the frames run after each APB access, would need the request's leave. The
-       grade stands in the pending list with these four checks and is not signed off.
-     - ``signoff/pending``; the grade's sign-off bench check (fails as described); a read
-       of ``DROPS`` repeated for 600 further cycles stayed at 0x38, so the count, not its
-       copy, is short; ``make fast-bench-offer``, where a copy of the bench whose offers
-       wait for the falling edge when called in the high phase passes all 12 runs at 833 ps
-       and the frames run at all 161 periods, and ``fast-bench-offer-fails`` (the frozen
-       bench fails at 833 ps), both in CI
+     - The testbench now carries one line at the start of its offer task: an offer made
+       while ``core_clk`` is high first waits for the falling edge, as the bench's rule for
+       its stream drivers says. It changes no check and no stimulus value. Releases 1.0 and
+       1.1 are unchanged as released; their new build signs them off with the mended bench.
+       Every run of the bench was then swept over 21 ``core_clk`` periods from 0.800 to
+       0.960 ns for release 1.0's and release 1.1's configurations, to find other races of
+       this kind; none failed.
+     - the sign-off bench, gate simulation, coverage and mutant checks of all three designs;
+       ``make phase-sweep`` (`runs/phase_sweep.rst <../runs/phase_sweep.rst>`_, 504 runs, 0
+       failures); ``make phase-sweep-fails``, where the bench without the line fails its
+       frames run at 833 ps as the frozen bench did (in CI). A read of ``DROPS`` repeated
+       for 600 further cycles stayed at 0x38 in the frozen bench, so the count, not its
+       copy, was short.
    * - G6
      - The request fixes the latency at 6 cycles, but the bench and the locked goal hold it
        only to at most 8. A grade with one more output register stage passed every run

@@ -11,6 +11,9 @@ The figures below come from a build of commit ``6b48207`` from a clean checkout,
 the reworked clock trunk. Its whole sign-off run passed (SIGNOFF PASS) with +33.6 ps of setup
 slack at SS and +5.8 ps of hold slack at FF. Each table names the run behind its figures, and a
 later run can replace them in place.
+The build of commit ``6081559`` from a clean checkout, which carries the testbench's line for
+design review G5, gave the same final DEFs and the same LEF and Liberty views byte for byte, and
+SIGNOFF PASS for all three designs, so the figures of ``6b48207`` stand for it.
 
 Outline
 -------
@@ -894,6 +897,10 @@ What the top level sees differently:
 - Insertion is 265.5 to 302.6 ps at SS over 8,286 sinks (skew 37.1 ps) and 159.8 to 182.0 ps at
   FF (skew 22.2 ps), by the project clock check. Every ``core_clk`` port register is within
   34.8 ps of the mean at SS (limit 41.6 ps, 5% of the period).
+- That 34.8 ps is the figure that a later change of the grade's trunk must watch. The port
+  budgets count from the mean arrival, so a port register that moves further from the mean
+  takes the difference from the top's budget, and only 6.8 ps are left before the limit. The
+  releases at 941 ps sit 3.2 ps from their mean against a limit of 47 ps.
 - The workload draws 76.4 mW at 833 ps with the SRAMs at 3.4 mW each, against 67.4 mW for
   release 1.1, and the static drop is 0.95% a rail (whole sign-off run of the grade).
 - Worst hold is +9.5 ps at FF, in shift (+11.2 ps in func), and worst setup +25.7 ps at SS in
@@ -905,9 +912,10 @@ What the top level sees differently:
   slack. The port comparison of ``make fast-views`` times the flat block at the same loads and
   agrees with the models within 0.69 ps.
 
-The grade is not signed off. Its layout passes every timing, layout, power and deck check, but
-the frozen testbench fails one run at 833 ps by a race of its own (design review G5), and gate
-simulation, coverage and the mutant draw fail with it. The README lists what stands open.
+The grade is signed off at commit ``6081559``: its whole sign-off run and its release run gave
+SIGNOFF PASS, with the testbench's line for design review G5. Its views in ``views/fast/`` are
+those of that build, which equal the committed ones byte for byte. The README lists what stands
+open.
 
 What the figures rest on
 ------------------------

@@ -240,3 +240,33 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,792 um2, 59,780 cells (grade)
      - `clean checkout <signoff_clean.rst>`_
+   * - testbench phase sweep: every run at 21 core_clk periods from 0.800 to 0.960 ns, releases 1.0 and 1.1 (G5)
+     - ``6081559``
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 504 runs, 0 failed
+     - `phase sweep <phase_sweep.rst>`_
+   * - release 1.2 signed off: ``make signoff`` from a clean checkout (three designs), then the release run of each, side by side
+     - ``6081559``
+     - GDS; SIGNOFF PASS for all three in the whole run and in the release run; project checks PASS
+     - +25.7 (grade)
+     - 0
+     - +9.5 (grade)
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,792 um2, 59,780 cells (grade)
+     - `clean checkout <signoff_clean.rst>`_
+   * - speed grade mutant draws, seeds 11, 23 and 37
+     - working tree of ``c96a1ba``
+     - mutant check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 each; no new survivor
+     - `mutants <mutants.rst>`_

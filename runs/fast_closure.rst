@@ -166,13 +166,17 @@ mutant draw, all on the frozen testbench's run ``test=frames +then=hangover_fiel
 fails at 833 ps on release 1.1's unchanged RTL by a race of the bench (design review G5), and
 record, which needs a first ``--record`` run. The four stand in ``signoff/pending``.
 
-``make fast-bench-offer`` builds a copy of the frozen bench with one line added
+``make fast-bench-offer`` built a copy of the frozen bench with one line added
 (``grades/fast/tb_offer_phase.patch``: an offer made while ``core_clk`` is high first waits for
 the falling edge). On the grade's RTL at 833 ps all 12 runs pass, with ``latency_cycles 6``,
 ``cycles_per_sample 4.000`` and ``solve_cycles 60208``, and the frames run passes at every one of
 161 periods from 0.800 to 0.960 ns (7 min 21 s with the bad input, which is the frozen bench
 failing its frames run at 833 ps). So the RTL meets the run once the bench's race is removed.
-The patched copy stays beside the sign-off and does not replace its bench check.
+The patched copy stays beside the sign-off and does not replace its bench check. The line has
+since entered the bench itself (commit ``e91a9dd``, design review G5); the copy, its patch
+and the make target were then taken out (commit ``6081559``), and the phase sweep of
+`runs/phase_sweep.rst <phase_sweep.rst>`_ took their place. The figures above are those of
+commit ``e02ee34``.
 
 DRC in five draws
 -----------------

@@ -490,3 +490,55 @@ mutant-proof-fails`` passed as above, and ``signoff lock`` passed.
 Not run: the grade's draws, for the reason above, the whole sign-off run of any
 configuration, and CI as a whole. The proofs of release 1.0's patches and the enable checks
 were not run again on the release 1.1 RTL, since the code that they cover is unchanged.
+
+Speed grade draws
+-----------------
+
+Once the bench carried the line of design review G5, the mutant check ran on the speed grade's
+configuration (release 1.1's RTL and bench at 833 ps). The default draw ran in the whole
+sign-off run and in the release run of the clean build of ``6081559``; the draws with seeds 11,
+23 and 37, the three taken on release 1.1's configuration above, ran on the same sources in
+the working tree of ``c96a1ba`` (``signoff run signoff/apolda_sic_fast.toml --only mutants
+--seed N -j J --out build/fast/mut_seedN``, with 14, 5 and 7 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, with the scan capture bench
+     - control, with the scan capture bench
+     - all, testbench alone
+     - survivors
+     - time
+   * - default (release run)
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30
+     - 20, 103
+     - in the run
+   * - seed 11
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 9, 23, 90, 111
+     - 243 s
+   * - seed 23
+     - 28 of 30
+     - 15 of 20
+     - 27 of 30
+     - 17, 22, 92, 93, 102, 108, 109
+     - 323 s
+   * - seed 37
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 0, 19, 99, 106
+     - 249 s
+
+Each draw drew the same mutants as on release 1.1's configuration, since the draw follows the
+RTL's text, and left the same survivors; the faster clock made no mutant survive that the
+slower one caught. So no survivor is new, and each is answered as in the table of release
+1.1's draws above: 20, 103, 9, 111, 23, 90, 0, 99, 106, 17, 92, 109 and 93 by the checks and
+proofs named there, and 22, 102, 108 and 19 left open for the reasons given. In seed 23 the
+scan capture bench caught mutant 13 again. The proofs and enable checks were not run again on
+the grade, whose RTL is release 1.1's.

@@ -287,3 +287,85 @@ Excerpts of the report of that release run::
 ``.ci/run`` on a clean clone of ``eee7c75`` passed its 16 steps in 15 min 32 s, beside this
 build. The commits after ``26f6dd6`` up to it add the LMS proofs, the grade's bench-offer check,
 a line of the interface and records, and change no layout script or configuration.
+
+Release 1.2 signed off: the mended bench, ``6081559``
+-----------------------------------------------------
+
+The testbench gained one line for design review G5 (commit ``e91a9dd``): an offer made while
+``core_clk`` is high first waits for the falling edge. The five rows of the grade in
+``signoff/pending`` were then removed, with the bench-offer copy that had shown the mend
+(commit ``6081559``). ``make signoff`` in a fresh clone of ``6081559`` with an empty build
+folder took 61 min 52 s (700% CPU on 15 cores, with a phase sweep and a DRC draw of the
+grade beside it on other cores for part of the time) and exited 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - project checks
+   * - ``signoff/apolda_sic.toml`` (release 1.0)
+     - SIGNOFF PASS, 29 passed
+     - +33.6 / +5.8
+     - all PASS
+   * - ``signoff/apolda_sic_hangover.toml`` (release 1.1)
+     - SIGNOFF PASS, 30 passed
+     - +33.6 / +5.9
+     - all PASS, with the scan capture bench
+   * - ``signoff/apolda_sic_fast.toml`` (speed grade)
+     - SIGNOFF PASS, 30 passed; frozen 5 of 5, goals 7 of 7 (latency exactly 6), record 20
+       of 20
+     - +25.7 / +9.5
+     - all PASS (scan shift through 8 chains, reset state, clock targets, SLVT 11.9%,
+       floorplan and chains against release 1.1's outline, LEF read-back, LEF equal to
+       release 1.1's and its bad input, scan capture)
+
+The final DEFs are byte for byte those of the build of ``26f6dd6`` (sha256 ``f0f5c3d2``,
+``624420b2`` and ``cad68ea8``), and the LEF and Liberty views of all three equal the committed
+ones, so releases 1.0 and 1.1 are as released and the bench line changed no layout. The record
+check needed no new ``--record``: its 20 figures matched.
+
+Then ``signoff run signoff/NAME.toml --release -j 5 --out build/signoff-release/NAME`` ran on
+that build for the three configurations side by side, each pinned to five cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - time
+   * - release 1.0
+     - ``SIGNOFF PASS apolda_sic: 29 passed; not applicable: lock, frozen, antenna, levels, faults``
+     - 27 min 9 s
+   * - release 1.1
+     - ``SIGNOFF PASS apolda_sic_hangover: 30 passed; not applicable: lock, antenna, levels, faults``
+     - 35 min 55 s
+   * - speed grade
+     - ``SIGNOFF PASS apolda_sic_fast: 30 passed; not applicable: lock, antenna, levels, faults``
+     - 34 min 41 s
+
+Excerpts of the grade's release report::
+
+    slack    setup/func/SS              0.025696 ns (at least 0), u_cancel_filter.operand_x[1][3]$_DFF_P_/QN to u_cancel_filter.group_lane[1].u_multip
+    slack    hold/func/FF               0.011185 ns (at least 0), u_reacq_solver.reseed_data[2]$_SDFFE_PP0P_/QN to u_cancel_filter.taps[16][5]$_SDFFE_
+    slack    hold/shift/FF              0.00946 ns (at least 0), u_apb_reset_sync.rst_n_sync$_DFF_PN0_/QN to u_config_sync.u_apb_up_sync.stage1$_SDFF_
+    ir       drop/VDD                   0.94543 % (at most 2), 6.62 mV at u_snapshot_unit.u_set_a_tx_lo.u_macro (7.26, 113.28)
+    frozen   pins                       0 changes
+    frozen   layer/M9                   0 changes
+    goals    bench_latency_cycles/max   6 (at most 6)
+    power    total                      76.42 mW on the run test=workload, mode func, corner TT
+    coverage lines                      100 % (at least 90), 1038 of 1038 covered
+    coverage branches                   98.768 % (at least 90), 401 of 406 covered
+    mutants  all                        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants  control                    95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    bench    run/test=frames,then=hango BENCH PASS
+    bench    clock/core_clk             period_ns is 0.833; the runs applied 0.833 ns
+
+and, condensed, from the release reports of releases 1.0 and 1.1::
+
+    apolda_sic           slack setup/func/SS  0.033613 ns    hold/func/FF 0.005795 ns    coverage lines 1030 of 1030, branches 396 of 401    mutants 29 of 30, 19 of 20
+    apolda_sic_hangover  slack setup/func/SS  0.033612 ns    hold/func/FF 0.00591 ns     coverage lines 1038 of 1038, branches 401 of 406    mutants 29 of 30, 19 of 20
+
+The default mutant draw of the grade left survivors 20 and 103, as on release 1.1; the draws
+with three more seeds are in `runs/mutants.rst <mutants.rst>`_.
