@@ -270,3 +270,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - n/a
      - 28 of 30 each; no new survivor
      - `mutants <mutants.rst>`_
+   * - speed grade DRC draws after sign-off, seeds 6 to 31
+     - layout of ``6081559``
+     - drc group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (27 draws in all, 207 of 392 windows)
+     - n/a
+     - `grade closure <fast_closure.rst>`_

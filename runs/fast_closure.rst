@@ -265,14 +265,64 @@ Margins beside release 1.0
 What failed or went unchecked
 -----------------------------
 
-- The grade is not signed off: the frozen testbench's frames run fails at 833 ps (G5), and
-  with it gate simulation, coverage and the mutant draw, so the grade's mutant draws that the
-  request asked for could not run on its configuration.
+- At the time of these runs the grade was not signed off: the frozen testbench's frames run
+  failed at 833 ps (G5), and with it gate simulation, coverage and the mutant draw. Once the
+  bench carried the G5 line, the clean build of ``6081559`` signed the grade off, release run
+  included (`runs/signoff_clean.rst <signoff_clean.rst>`_), and its mutant draws ran
+  (`runs/mutants.rst <mutants.rst>`_).
 - Runs 1 to 3 laid out release 1.0's RTL. Their trunk figures carried over to run 4 within a
   few ps, but their timing is not the grade's.
-- About 59% of the die's DRC windows were not judged in any of the five draws.
+- About 59% of the die's DRC windows were not judged in any of the five draws; the later
+  draws are recorded below (DRC after sign-off).
 - The port registers are 34.8 ps from the mean against a limit of 41.6 ps, closer than in the
   release, since the earlier trunk leaves the port branches further from the mean.
 - The SLVT share of the final DEF (11.9% of 59,780 cells by the project's script) is above
   release 1.0's 2.2%, and leakage rises with it (1.29 mW at the power corner, 1.24 mW in
   release 1.1).
+
+DRC after sign-off
+------------------
+
+After the sign-off runs, 21 more draws of the drc group ran on the grade's final layout
+(``cad68ea8``, the same in the clean build of ``6081559``), seeds 6 to 31, each into its own
+folder with four threads, up to three side by side (``signoff run signoff/apolda_sic_fast.toml
+--only drc --seed N -j 4 --out build/fast/drc_seedN``, 634 to 959 s each). Every draw passed
+with 0 judged markers, and 37,967 to 42,792 markers in 13 to 17 rules that stock blocks break
+too, which the command does not judge.
+
+``$PYTHON_EXE checks/drc_windows.py`` over the 27 draws (the default draw of the clean build,
+seeds 2 to 5 above, and seeds 6 to 31) gives::
+
+    die 274.32 by 137.16 um, 28 by 14 = 392 windows
+    cells   228 windows,  207 judged,   21 not judged
+    wiring   52 windows,    0 judged,   52 not judged
+    empty   112 windows,    0 judged,  112 not judged
+    judged 207 of 392 windows (52.8%)
+    map, top row first: # judged, . cells not judged, w wiring only not judged, blank empty
+    wwwwwwwwwwwww#
+    wwwwwwwwwwwww#
+    wwwwwwwwwwwww#
+    wwwwwwwwwwwww#
+    ############.#
+    #############.
+    ##############
+    ##############
+    ########################.#.#
+    ##########################..
+    #########################.##
+    ##########################.#
+    #...######################..
+    ....#.#.################.##.
+
+So 207 of the 392 windows (52.8%) have been judged at least once, 207 of the 228 that hold
+cells (90.8%). The target of about 90% of all 392 was not reached, and more draws would not
+reach it:
+
+- The 112 empty windows are the notch. They hold no cell, wire or via, only the outline, so the
+  deck has nothing there to judge.
+- The 52 wiring-only windows lie over the nine SRAMs at the top of the upper leg, which are
+  black boxes with no layout. They hold the supply straps and vias and the few signal wires
+  that reach the SRAMs' pins. No draw of 27 picked one: the command's draw favours windows
+  with more signal wires, and these have few. They are unchecked.
+- 21 windows with cells were not drawn either: 17 at the bottom left and the right end of the
+  lower leg, where wiring is sparse, and 4 along the upper leg's edge with the notch.
