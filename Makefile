@@ -60,12 +60,16 @@ TRUNK_SOLVER_HOP     ?=
 CTS_BALANCE_SHORT_PS ?=
 # the hand-off LEF of a release whose pins a grade keeps
 FLOORPLAN_PINS_LEF   ?=
+# spare cell clusters after the first global placement (release 1.3), and the flow whose
+# synthesized netlist a layout takes in place of its own synthesis
+SPARE_CELLS          ?=
+SYNTH_FROM           ?=
 TRUNK_SETTINGS   = $(strip $(if $(TRUNK_ROOT_PS),TRUNK_ROOT_PS=$(TRUNK_ROOT_PS)) $(if $(TRUNK_NORTH_FROM),TRUNK_NORTH_FROM=$(TRUNK_NORTH_FROM)) \
                    $(if $(TRUNK_UPPER_PADS),TRUNK_UPPER_PADS=$(TRUNK_UPPER_PADS)) \
                    $(if $(TRUNK_GATE_TARGET_PS),TRUNK_GATE_TARGET_PS=$(TRUNK_GATE_TARGET_PS)) \
                    $(if $(TRUNK_SOLVER_HOP),TRUNK_SOLVER_HOP=$(TRUNK_SOLVER_HOP)))
 BALANCE_SETTINGS = $(if $(CTS_BALANCE_SHORT_PS),CTS_BALANCE_SHORT_PS=$(CTS_BALANCE_SHORT_PS))
-export FLOORPLAN_PINS_LEF TRUNK_ROOT_PS TRUNK_NORTH_FROM TRUNK_UPPER_PADS TRUNK_GATE_TARGET_PS TRUNK_SOLVER_HOP CTS_BALANCE_SHORT_PS
+export SPARE_CELLS FLOORPLAN_PINS_LEF TRUNK_ROOT_PS TRUNK_NORTH_FROM TRUNK_UPPER_PADS TRUNK_GATE_TARGET_PS TRUNK_SOLVER_HOP CTS_BALANCE_SHORT_PS
 
 export TOP TAPS DESIGN_JSON RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS DONT_USE DIE_HEIGHT
 export FLOW_BUILD_DIR := $(FLOW)
@@ -101,10 +105,19 @@ endef
 $(FLOW)/1_synth.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) TAPS=$(TAPS) $(SYNTH_EFFORT) $(SS_LIBS) $(MACRO_LIBS) $(DONT_USE))
 
+ifeq ($(SYNTH_FROM),)
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files and RTL_FILES is not set"; exit 1; }
 	@mkdir -p $(LOGS) $(REPORTS)
 	THREADS=$(THREADS) taskset -c $(CPUS) $(synth_run) 2>&1 | tee $(LOGS)/1_synth.log
+else
+# a layout of another flow's netlist, taken with its synthesis stages as it stands
+$(FLOW)/1_synth.v: $(SYNTH_FROM)/1_synth.v
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(FLOW)/1_synth_stages
+	$(if $(wildcard $(SYNTH_FROM)/1_synth_stages),cp -r $(SYNTH_FROM)/1_synth_stages $(FLOW)/)
+	cp $< $@
+endif
 
 # floorplan, with the clock trunk plan and the scan swap when their scripts are there
 FLOORPLAN_INPUTS = $(FLOW)/1_synth.v $(DESIGN_JSON) $(SDC_FUNC) flow/common.tcl flow/floorplan.tcl flow/picture.tcl tools/tools.mk \
@@ -125,9 +138,9 @@ $(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.sha256
 
 # global placement, with the scan stitch when its script is there
 GLOBAL_PLACE_INPUTS = $(FLOW)/3_pdn.odb $(SDC_FUNC) flow/common.tcl flow/global_place.tcl flow/picture.tcl tools/tools.mk \
-                      $(wildcard flow/scan_stitch.tcl)
+                      $(wildcard flow/scan_stitch.tcl) $(if $(SPARE_CELLS),flow/spare_cells.tcl $(FLOW)/trunk_plan.csv)
 $(FLOW)/4_global_place.sha256: $(FLOW)/3_pdn.odb FORCE
-	$(call stamp,$(GLOBAL_PLACE_INPUTS),$(PNR_VERSION))
+	$(call stamp,$(GLOBAL_PLACE_INPUTS),$(PNR_VERSION)$(if $(SPARE_CELLS), SPARE_CELLS=$(SPARE_CELLS)))
 
 $(FLOW)/4_global_place.odb: $(FLOW)/4_global_place.sha256
 	$(call layout_stage,4_global_place,$(PLACE_THREADS),$(PLACE_CPUS),global_place)

@@ -11,6 +11,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set density 0.65
 global_placement -density $density
 
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+    run_hook spare_cells
+}
 run_hook scan_stitch
 global_connect
 
