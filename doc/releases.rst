@@ -1,0 +1,479 @@
+Apolda-SIC release history
+==========================
+
+Apolda-SIC has three signed-off releases, all in the same L-shaped footprint. Release 1.0 is
+the block at 1.0625 GHz (941 ps). Release 1.1 adds a programmable hangover of the clip flag as
+a functional ECO on the routed layout of release 1.0. Release 1.2 is the RTL of release 1.1
+synthesized and laid out again for 1.2 GHz (833 ps), as a speed grade that takes the same slot
+in the top level. Every release still rebuilds and signs off from the newest checkout.
+
+In the tables, a clean build is ``make signoff`` in a fresh clone of the named commit with an
+empty build folder. It runs the whole sign-off run ``signoff run signoff/NAME.toml`` of each
+design and then the project's own checks of that layout (``make checks floorplan-check
+lef-check``, ``make eco-checks`` or ``make fast-checks``). The project clock check is the
+``make clock-targets`` part of those checks. A release run is ``signoff run signoff/NAME.toml
+--release`` on a clean build. The runs are listed in the `run table <../runs/README.rst>`__ with
+their records.
+
+An open item is listed once, at the release that first had it. Items that concern the kit, the
+sign-off command or the RTL that the releases have in common stand for the later releases as
+well.
+
+Release 1.2, the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.2 is commit ``6081559``, design ``apolda_sic_fast`` with the configuration
+``signoff/apolda_sic_fast.toml``.
+
+What changed
+~~~~~~~~~~~~
+
+The speed grade is release 1.1's RTL synthesized again at 833 ps (1.2 GHz) and laid out in
+release 1.1's footprint, so it behaves as release 1.1 cycle for cycle and its LEF equals
+release 1.1's byte for byte. The layout was made at ``26f6dd6`` and built again unchanged at
+``6081559``. We tried 833 ps first by synthesis and placement alone, and the family table of
+that trial, the runs, the trunk and the DRC draws are in the
+`grade closure record <../runs/fast_closure.rst>`__. The budgets, threshold voltages and trunk
+are in the design plan (Speed grade at 1.2 GHz), the review rows G1 to G7 in the design review
+(Release 1.2 speed grade), and what the top level sees differently in the integration notes
+(Release 1.2 speed grade).
+
+The testbench gained one line after releases 1.0 and 1.1 were made, for design review G5. An
+offer made while ``core_clk`` is high first waits for the falling edge, as the bench's rule for
+its stream drivers says. The line changes no check and no stimulus value. Without it the frames
+run failed at 833 ps by a race of the bench, which left the first clean build of the grade at
+``26f6dd6`` SIGNOFF OPEN (`clean builds <../runs/signoff_clean.rst>`__). Release 1.0
+(``8512620``) and release 1.1 (``b731945``) are unchanged as released. The new build gives their
+final DEFs and their LEF and Liberty views byte for byte, and signs them off again with the
+mended bench. Every run of the mended bench passes at 21 ``core_clk`` periods from 0.800 to
+0.960 ns in both releases' configurations (504 runs, `phase sweep <../runs/phase_sweep.rst>`__).
+
+Closed for the grade, besides what releases 1.0 and 1.1 closed: the trial at 833 ps and its
+family table, the plan (budgets, threshold voltages, trunk), review rows G1 to G7, the layout
+with setup, hold, insertion, skew, gate and enable targets met, the frozen footprint, the
+hand-off views (``views/fast/``) and their integration notes, and the clock-phase sweep of the
+bench. Nothing stands in ``signoff/pending``.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The grade is built by the release's own stages in ``build/fast`` (``mk/fast.mk``). Any stage
+runs as ``make fast-STAGE`` (for example ``make fast-detail_place`` or ``make fast-final``).
+``make fast-views`` writes the hand-off views into ``build/fast/views/``, and its LEF and
+Liberty files are committed under ``views/fast/``. ``make fast-checks`` runs the project's
+checks on the grade's layout, ``make fast-lef-compare`` compares its LEF with release 1.1's, and
+``make fast-signoff`` runs its sign-off. ``make family-report`` (or ``make fast-family-report``)
+gives the worst path and SLVT cells of each multiplier family. ``make signoff`` builds the grade
+after releases 1.0 and 1.1, from its own synthesis to its views.
+
+``make signoff`` on a clean checkout of commit ``6081559`` rebuilt all three designs in
+61 min 52 s and gave SIGNOFF PASS for each (29, 30 and 30 checks passed), with every project
+check passing on all three layouts. ``signoff run signoff/NAME.toml --release`` on that build
+for each of the three, run side by side, gave SIGNOFF PASS for all three (27 min 9 s,
+35 min 55 s and 34 min 41 s). The grade's whole sign-off run and its release run give SIGNOFF
+PASS (30 passed, frozen 5 of 5 against release 1.1's layout, goals 7 of 7 with the latency of
+exactly 6 cycles, record 20 of 20), its project checks pass, and its LEF equals release 1.1's
+byte for byte. Coverage and the mutant draw now run on it. The default draw and three more
+seeds (11, 23 and 37) left no survivor that release 1.1's same draws had not left
+(`mutant record <../runs/mutants.rst>`__). The records are in
+`clean builds <../runs/signoff_clean.rst>`__ and the closure in the
+`grade closure record <../runs/fast_closure.rst>`__.
+
+CI runs the sign-off command's function checks (lock, design, testbench, mutants and coverage)
+on the speed grade, its flow through detailed placement, equivalence with release 1.1's RTL, its
+early run and its floorplan check against release 1.1's outline. It also runs the bad-input run
+of the clock-phase sweep, where the bench without its line for design review G5 must fail at
+833 ps.
+
+.. image:: ../runs/routed_1_2.png
+   :width: 600
+
+The routed speed grade (layout of ``26f6dd6``, built again unchanged at ``6081559``) keeps
+release 1.1's outline and pins.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets against measured figures, release 1.2 speed grade (signed off at ``6081559``)
+   :header-rows: 1
+
+   * - target
+     - specification or grade target
+     - measured
+     - run
+   * - clock period at SS, setup
+     - 833 ps
+     - +25.7 ps slack, routed, extracted, worst of modes and corners
+     - clean build of ``6081559``
+   * - hold at FF
+     - 0 ps
+     - +9.5 ps (shift), +11.2 ps (func)
+     - clean build of ``6081559``
+   * - testbench, all runs
+     - every run passes
+     - 17 of 17 items, every run passing at 833 ps with the bench's G5 line
+     - clean build of ``6081559``
+   * - output beats, latency, solve at 16 taps
+     - 4 cycles a beat, exactly 6 cycles (grade goal), 45,000 cycles
+     - 4.000, 6, 38,533 as the locked goal scales it (the cycle counts are release 1.1's)
+     - testbench ``test=workload``, clean build of ``6081559``
+   * - footprint
+     - release 1.1's ports, pins, pin order, outline and M9
+     - kept (frozen check 5 of 5), LEF equal to release 1.1's (``cmp``)
+     - clean build of ``6081559``, ``make fast-lef-compare``
+   * - cells
+     - about 50,000
+     - 52,476 synthesized, 59,780 placed and routed
+     - clean build of ``6081559``
+   * - SLVT share
+     - 25% at most
+     - 11.9% of the routed cells
+     - project check of the grade's layout
+   * - utilization in the frozen L, halos included
+     - as measured
+     - 53.9% at floorplan
+     - floorplan of the grade
+   * - insertion delay pin to every core_clk sink
+     - 350 ps at most, about 300 ps aimed
+     - 265.5 to 302.6 ps at SS, 159.8 to 182.0 ps at FF
+     - project clock check of the grade's layout
+   * - skew across core_clk
+     - 80 ps at most
+     - 37.1 ps at SS, 22.2 ps at FF
+     - project clock check of the grade's layout
+   * - gate latency against the trunk plan
+     - within 25 ps
+     - -10.3 to +11.6 ps at SS
+     - project clock check of the grade's layout
+   * - gate enables
+     - setup at SS and hold at FF against the gate's arrival
+     - +296.5 ps and +97.5 ps at the worst gates
+     - project clock check of the grade's layout
+   * - mean clock arrival for the top level
+     - given at SS and FF
+     - 293.2 ps at SS, 172.9 ps at FF (release 1.1: 333.1 and 196.0 ps)
+     - clean build of ``6081559``
+   * - static IR drop per rail, power
+     - 2%, none stated (macros 3.4 mW each)
+     - 0.95%, 76.4 mW
+     - clean build of ``6081559``
+   * - coverage, mutants
+     - 90%, the locked bars
+     - lines 100% (1,038 of 1,038), branches 98.8% (401 of 406) by the testbench alone, as a
+       release counts them (99.0% with the scan capture bench); default draw 29 of 30 and 19
+       of 20; seeds 11, 23 and 37 28 of 30 each and 18, 15 and 18 of 20, with no survivor
+       that release 1.1's same draws did not leave
+     - release run of ``6081559``; seeds by ``--only mutants --seed N`` on the same sources
+   * - DRC
+     - no judged marker
+     - 0 judged markers in 27 draws, 207 of 392 windows judged (the 228 with cells: 207)
+     - `grade closure <../runs/fast_closure.rst>`__
+   * - CI time on a clean checkout
+     - about 20 minutes
+     - 13 min 9 s (17 steps in seven chains side by side, alone on the machine)
+     - ``.ci/run``, commit ``c96a1ba``
+
+Open items
+~~~~~~~~~~
+
+- DRC coverage. On the speed grade's layout 27 draws judged 207 windows at least once (52.8%
+  of 392, 207 of the 228 with cells), all with 0 judged markers. The target of about 90% of
+  the 392 is not met. The 112 windows of the notch hold nothing, and no draw picked the 52 over
+  the black-box SRAMs, which hold only supply straps, vias and a few signal wires. Those 52 and
+  21 windows with cells are unchecked (`grade closure <../runs/fast_closure.rst>`__, DRC after
+  sign-off).
+- Margins. The speed grade takes the plan's Insertion margin changes and ends at 302.6 ps
+  (47.4 ps under the limit), with hold at +9.5 ps. Its port registers sit 34.8 ps from the mean
+  arrival against a limit of 41.6 ps, the figure that a later change of its trunk must watch
+  (integration notes, Release 1.2 speed grade).
+- Phase sweep. The sweep ran the bench at 21 periods in 8 ps steps, in RTL only. Periods
+  between the steps, other ``pclk`` periods and gate-level runs at other periods were not swept
+  (`phase sweep <../runs/phase_sweep.rst>`__).
+- Mutants. The four mutants that release 1.1 leaves open (22, 102 and 108 of seed 23, 19 of
+  seed 37) are open in the speed grade as the same mutants of the same seeds, and the sign-off
+  draws list mutant 103 in the grade too (`mutant record <../runs/mutants.rst>`__, Speed grade
+  draws).
+
+Release 1.1, the programmable clip hangover
+-------------------------------------------
+
+Release 1.1 is commit ``b731945``, design ``apolda_sic_hangover`` with the configuration
+``signoff/apolda_sic_hangover.toml``.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.1 adds ``HANGOVER`` (``GUARD`` bits 19:16, the clip flag's hangover in beats, reset 4)
+as a functional ECO on the routed database of release 1.0. The RTL and testbench change is a
+patch in ``eco/hangover/``, ``make eco-final`` brings it into the release 1.0 layout
+(``mk/eco.mk``), and ``signoff/apolda_sic_hangover.toml`` signs it off with a ``[frozen]`` table
+against release 1.0 and its own targets. The ECO is recorded in
+`the hangover ECO record <../runs/eco_hangover.rst>`__. For the top level the block keeps its
+outline, pins and LEF, and the integration notes (Release 1.1) list what changes.
+
+Closed for release 1.1, besides what release 1.0 closed: the specification of the field
+(interface specification, Registers), its review (design review, rows H1 to H5), the model and
+cases (``tests/cases/hangover/``), and the ECO with its frozen check and targets. The release
+1.0 cases ``lms`` and ``drops_and_pending`` were extended in this release as better tests for
+mutants. Adding ``HANGOVER`` to the model changed no release 1.0 case (the model's release
+switch, checked when the field was added).
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make eco-source`` writes the patched copy of the RTL and testbench under
+``build/eco/hangover/src``. Then ``make eco-synth`` synthesizes it, ``make eco-layout`` brings
+the patch into the release 1.0 layout, and ``make eco-final`` finishes the layout.
+``make eco-views`` writes the hand-off views into ``build/eco/hangover/views/``, and its LEF and
+Liberty files are committed under ``views/hangover/``. ``make eco-checks`` runs the project's
+checks on the layout after the ECO, and ``make eco-signoff`` runs its sign-off and those checks.
+``make sim SIM_DESIGN=eco/hangover/design.json`` runs the testbench on release 1.1.
+``make signoff`` builds the ECO after release 1.0 and signs it off next.
+
+The clean build of ``b731945`` made the release (`clean builds <../runs/signoff_clean.rst>`__),
+and the clean build of ``6081559`` signed it off again unchanged. CI runs the sign-off command's
+function checks (lock, design, testbench, mutants and coverage) on the patched copy of release
+1.1.
+
+.. image:: ../runs/routed_1_1.png
+   :width: 600
+
+The routed design of release 1.1 (commit ``b731945``) has the nine macros along the top of the
+upper leg, and the notch at the top right is kept free for the receive decimation filter.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets against measured figures, release 1.1
+   :header-rows: 1
+
+   * - target
+     - specification or ECO target
+     - measured
+     - run
+   * - clock period at SS, setup
+     - 941 ps
+     - +33.6 ps slack, routed, extracted, worst of modes and corners
+     - clean build of ``b731945``
+   * - hold
+     - 0 ps
+     - +5.9 ps (FF)
+     - clean build of ``b731945``
+   * - output beats, latency, solve at 16 taps
+     - 4 cycles a beat, 8 cycles, 45,000 cycles
+     - 4.000, 6, 40,092 at 8 sweeps, measured at 16 taps. The 38,533 that the locked goal
+       reports is the 20-tap count (60,208) scaled by (16/20)^2
+     - testbench ``test=workload``, clean build of ``b731945``, and at 16 taps on the patched
+       copy `Solve length at 12, 16 and 20 taps <../runs/solve_taps.rst>`__
+   * - cells
+     - about 50,000
+     - 50,240 synthesized, 57,559 placed and routed
+     - clean build of ``b731945``
+   * - SLVT share
+     - 25% at most
+     - 2.2% of the routed cells
+     - project check of the ECO layout
+   * - insertion and skew across core_clk
+     - 350 ps, 80 ps
+     - 309.3 to 346.8 ps, 37.5 ps at SS (no sink later than release 1.0's latest)
+     - project clock check of the ECO layout
+   * - gate latency against the trunk plan
+     - within 25 ps
+     - -11.3 to +7.0 ps at SS
+     - project clock check of the ECO layout
+   * - static IR drop per rail, power
+     - 2%, none stated
+     - 0.84%, 67.4 mW (macros an estimate)
+     - clean build of ``b731945``
+   * - cells added, removed, resized, moved
+     - 275, 72, 0, 0 at most
+     - 189, 29, 0, 0
+     - frozen check, clean build of ``b731945``
+   * - nets routed again
+     - 366 at most
+     - 339
+     - frozen check, clean build of ``b731945``
+   * - line and branch coverage
+     - 90%
+     - 100% lines, 98.8% branches
+     - clean build of ``b731945``
+   * - CI time on a clean checkout
+     - about 20 minutes
+     - 21 min 38 s (11 steps, run beside a whole ``make signoff`` on the same machine; the two function checks, the SRAM enable checks, the early run and the mutant proofs take most of it)
+     - ``.ci/run``, commit ``b731945``
+
+Open items
+~~~~~~~~~~
+
+- DRC coverage. Five draws on the release 1.1 layout covered about 166 windows together, with
+  no judged marker (`the hangover ECO record <../runs/eco_hangover.rst>`__, DRC in further
+  draws).
+- Margins are small in releases 1.0 and 1.1. Hold is +5.9 ps at FF, and the latest core_clk
+  sink is 3.2 ps under the 350 ps insertion limit (integration notes, What the figures rest
+  on).
+- Mutants. Four mutants of the draws with seeds 23 and 37 are left open, each with its reason in
+  the `mutant record <../runs/mutants.rst>`__ (Left open now). Mutant 22 changes no output by
+  reading, but its proof stayed undecided under PDR and induction. Three only move status or
+  reset timing within what the specification leaves open (102 and 108 by its Registers section,
+  19 by its Resets section). Mutants 93 and 99 are now proved on the LMS unit under an input
+  rule that the block is proved to keep, and mutant 13 is caught by the scan capture bench
+  beside the testbench (an extra bench, which does not count at a release). The sign-off draws
+  list mutants 20 and 103 as survivors (104 in place of 103 on release 1.0), because the
+  testbench may not reach inside the design. Mutant 22 stays listed after its proof attempts
+  under PDR and induction, all undecided.
+- ECO repair path. The repair path of the ECO stage was not exercised on release 1.1, since
+  nothing failed there. The ``[frozen]`` except list is copied from the patch summary, so a
+  changed patch needs it renewed (`the hangover ECO record <../runs/eco_hangover.rst>`__).
+- Software written for release 1.0 that writes ``GUARD`` as a whole word sets the hangover to 0
+  in release 1.1 (interface specification, Registers).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``8512620``, design ``apolda_sic`` with the configuration
+``signoff/apolda_sic.toml``.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.0 is the first release. Its RTL is frozen and locked, and the outline is pinned (die
+274.32 um by 137.16 um, L area 26,338 um2). The floorplan, trunk, power grid and budgets are
+derived in the design plan, and the integration notes describe the block for the top level.
+
+Closed for release 1.0: the RTL, testbench, model, constraints in both modes, scan (eight
+chains), the clock trunk and trees, routing, GDS, the whole sign-off run and the release run,
+the hand-off views and their integration notes, coverage, and every survivor of the mutant
+draws, answered with a better test or a proof, or left open with its reason in the
+`mutant record <../runs/mutants.rst>`__. The port slacks of the Liberty models agree with the flat
+layout within 0.84 ps at every port check (release 1.0 views, ``make views``), once both count
+from the mean clock arrival, and the reset ports are written as recovery checks.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds release 1.0 first, every stage to GDS and the hand-off views
+(``make views``, into ``build/views/``), runs ``signoff run signoff/apolda_sic.toml`` on it and
+then the project's checks (``make checks floorplan-check lef-check``). The LEF and Liberty views
+are committed under ``views/``. The clean build of ``8512620`` (18 min 55 s) and
+``signoff run signoff/apolda_sic.toml --release`` on it made the release, and the figures marked
+release run or clean build in the table below are theirs
+(`clean builds <../runs/signoff_clean.rst>`__). The clean build of ``6081559`` signed release
+1.0 off again unchanged.
+
+CI runs on release 1.0 the sign-off command's function checks (lock, design, testbench,
+mutants and coverage), the mutant proofs and the SRAM enable checks with their bad-input runs,
+the model's unit tests, a check that the committed test cases equal the generator's output, the
+flow through detailed placement, equivalence of that netlist with the RTL, the early sign-off
+run on the placed layout, and the floorplan and scan check with its bad-input run.
+
+.. image:: ../runs/routed.png
+   :width: 600
+
+The routed design of release 1.0 (commit ``8512620``), with the same macros and notch as the
+later releases.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets against measured figures, release 1.0
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - clock period at SS, setup
+     - 941 ps
+     - +33.6 ps slack, routed, extracted, worst of modes and corners
+     - release run
+   * - hold
+     - 0 ps
+     - +5.8 ps (FF)
+     - release run
+   * - output beats under sustained input
+     - 4 cycles a beat
+     - 4.000
+     - testbench ``test=workload``, release run
+   * - receive pin to output pin
+     - 8 cycles or fewer
+     - 6
+     - testbench ``test=workload``, release run
+   * - solve, set closed to last tap, at 16 taps
+     - 45,000 cycles
+     - 40,092 at 8 sweeps, measured at 16 taps. The 38,533 that the locked goal reports is the
+       20-tap count (60,208) scaled by (16/20)^2
+     - testbench ``test=workload``, release run at 20 taps, and at 16 taps
+       `Solve length at 12, 16 and 20 taps <../runs/solve_taps.rst>`__
+   * - cells
+     - about 50,000
+     - 50,241 synthesized, 57,399 placed and routed
+     - release run
+   * - die area
+     - 37,625 to 37,626 um2 (frozen outline)
+     - 37,625.7 um2
+     - release run
+   * - SLVT share
+     - 25% at most
+     - 2.2% of the routed cells
+     - project check, clean build
+   * - starting utilization over the L, halos included
+     - 53%
+     - 52.9%
+     - floorplan of the clean build
+   * - insertion delay pin to every core_clk sink
+     - 350 ps at most
+     - 309.3 to 346.8 ps at SS, 180.8 to 203.9 ps at FF
+     - project clock check, clean build
+   * - skew across core_clk, macros and gates included
+     - 80 ps at most
+     - 37.5 ps at SS, 23.1 ps at FF
+     - project clock check, clean build
+   * - gate latency against the trunk plan
+     - within 25 ps
+     - -11.3 to +7.0 ps at SS
+     - project clock check, clean build
+   * - static IR drop per rail
+     - 2%
+     - 0.84% VDD, 0.68% VSS
+     - release run
+   * - power, workload activity
+     - none stated
+     - 67.4 mW, of which macros 40.4 mW (an estimate, see below)
+     - release run
+   * - line and branch coverage
+     - 90%
+     - 100% lines, 98.8% branches
+     - release run
+   * - CI time on a clean checkout
+     - about 20 minutes
+     - 10 min 1 s (10 steps; the sign-off function checks, the SRAM enable checks, the early run and the mutant proof take most of it)
+     - ``.ci/run``, commit ``8512620``
+
+The command's own clock skew figure (67.8 ps) is the spread of ``scan_clk`` in ``shift`` at SS
+over both clock domains, not the core_clk target above. Shift hold is met across it (+30.1 ps at
+SS, +5.8 ps at FF).
+
+Open items
+~~~~~~~~~~
+
+- DRC coverage. The deck judged 79 of the 392 windows in each run.
+- The SRAMs are black boxes (no layout in the kit) with typical timing views only. Their power
+  is the Liberty tables' 13.4 mW plus the specification's 3 mW for each of the nine, so paths
+  through them, the power and the drop are estimates.
+- No LVS deck exists for ASAP7. The command traced metal to the cells' pins only.
+- Mutants. The sign-off draws list mutants 20 and 104 as survivors, because the testbench may
+  not reach inside the design. Mutant 104 is proved to change no output, and mutant 20 is
+  caught by enable checks bound beside the testbench (``checks/mutant_proofs``), both in CI.
+- The equivalence job takes 13 undefined ``$pmux`` defaults as don't-care. Each is listed in
+  the `tools notes <../tools/README.rst>`__ with the reason it is never selected.
+- Scan capture is not timed, because only ``func`` and ``shift`` have constraints.
+- The command's RTL check proves most registers' next states and compares the rest over 64
+  random runs of 20,000 cycles. CI's equivalence job proves the placed netlist of release 1.0
+  equal to its RTL in full, and the sign-off's equivalence check proves the release 1.1 layout
+  equal to the patched netlist.
+- The sign-off command's IR check supplies 0.7 V, where the specification's corner is 0.63 V.
+  The drop (5.87 mV) is 0.93% of 0.63 V, under 2% either way.
+- The plan's M8 horizontal straps are left out of the power grid (design plan, Power grid).
+  Power uses M8 and M9 only, besides the rails, as specified.
+- The LEF abstract shows the notch as free to a router only. A placer needs an OVERLAP layer
+  added to a copy of the technology LEF (integration notes, Hand-off views).
