@@ -225,7 +225,7 @@ proc run {} {
                 lappend near_rows $row
             }
             set share [expr {$area / ((double([lindex $square 2]) - [lindex $square 0]) * ([lindex $square 3] - [lindex $square 1]))}]
-            if {$share < 0.25} {
+            if {$share < 0.1} {
                 lappend skipped [format "%s (rows %.0f %%)" $cluster [expr {100 * $share}]]
                 continue
             }
