@@ -310,3 +310,57 @@ schedules, the utilization, the mean latencies and the trunk.
        compared with release 1.1's byte for byte.
      - frozen check of the grade's sign-off; ``make fast-lef-compare``, with a copy that has
        one VDD strap moved by 0.1 um as bad input (``fast-lef-compare-fails``)
+
+Release 1.3 spare cells
+-----------------------
+
+The spare plan for release 1.3 had one review before the layout was built. It found S1 to S3,
+and corrected the plan's counts without a failing case (about 56 clusters and 900 cells, 1.5%
+of the cells, and about half a point of utilization, not one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - A spare scan flop fixed and marked dont_touch at the floorplan stops the clock tree
+       stage. The stage moves every ungated sink off the root mux output onto the nearest tap,
+       and the tree builder moves every sink of a gated net onto new leaf buffers. Neither can
+       take a pin off a dont_touch instance, so the stage stops at the first spare flop. Taking
+       the flops off the tree instead leaves about 110 flops unclocked and breaks the shift of
+       every chain that holds them.
+     - medium
+     - Gates and tie cells are dont_touch. Flops are fixed but free, and the spare check
+       confirms after routing that each keeps its master, place, tied D and chain position.
+     - the release 1.3 layout through the clock tree stage (``make spares-final``); the spare
+       check on the routed layout against the placed one (``make spare-check``), with its bad
+       inputs (``make spare-check-fails``)
+   * - S2
+     - Spare flop clocks chosen at the floorplan see only macros, gates, enable flops and port
+       registers in place, so a cluster near the LMS gate hangs on that gate while the logic
+       around it is the ungated filter and taps. A tap write fix that takes that flop gets no
+       edge while LMS is off. In the upper leg a solver fix near the left edge gets a flop on
+       a snapshot gate that is closed during a solve. Release 1.1's hangover fix needed eight
+       pclk flops, and every planned spare was on core_clk, so a spare taking ``pwdata`` would
+       be an unsynchronized crossing.
+     - medium
+     - Spares are created after the first global placement. One flop of each cluster is on
+       the ungated core_clk tree, and the other takes the clock most common among the eight
+       registers placed nearest to it, pclk included. The chains are stitched by domain, pclk
+       spares into the pclk chain.
+     - the spare check's count of flops by clock and region; scan shift through every chain
+       on the routed netlist; the sign-off command's crossings check
+   * - S3
+     - A spare gate 14.1 um away adds about 28 um of M2 and M3 wire and its own delay, 33 to
+       46 ps at SS with the 5% derate, against 20 to 26 ps of slack in the filter lanes, the
+       LMS and the forming MACs at 833 ps. A one-gate metal fix there misses setup by 7 to
+       25 ps. The plan gave the spares' reach only in micrometres.
+     - low
+     - The plan gives the reach in picoseconds, and says that a fault in those families that
+       adds a gate needs new base layers. The integration notes repeat it.
+     - none before a fix exists; the ECO of a later release times its own change at SS and FF

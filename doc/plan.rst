@@ -701,3 +701,147 @@ FF, against the limit of 350 ps, so the grade keeps 47 ps where release 1.0 keep
 latest sink is in the solver's own tree (``u_reacq_solver.window[7][25]``). The mean arrival
 at the registers, which the top level balances to, is 293.2 ps at SS and 172.9 ps at FF (whole
 sign-off run), 39.9 and 23.1 ps earlier than release 1.1's 333.1 and 196.0 ps.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.2 is the base of the next tape-out, and a fault found after that should be mendable
+in metal only, by rewiring cells that are already placed. Release 1.3 is the grade laid out
+again with spare cells. It takes the grade's synthesized netlist, constraints, footprint and
+trunk plan as they stand (``mk/spares.mk``, build folder ``build/spares``, configuration
+``signoff/apolda_sic_spares.toml``), so its RTL is release 1.1's and its LEF is release 1.2's
+byte for byte.
+
+Clusters
+~~~~~~~~
+
+The spares sit in clusters on a grid of 14 by 7 squares of 19.59 um over the die. A square gets
+a cluster when at least 10% of it is standard-cell rows. That leaves out the 28 squares of the
+notch and the 12 under the macro row, and gives 58 clusters. The two squares beside the matrix
+macro hold only the narrow strip of rows between the macro and the notch (16 and 17%), but
+without them the top of that strip lay 51 um from the nearest cluster. Each cluster is placed
+at the centroid of the rows in its square, on free sites clear of the fixed cells, the macro
+halos, the notch and a 2 um square around each buffer, pad and tap site of the trunk plan,
+where the clock tree stage later puts its cells.
+
+Each cluster has 16 cells, 7.72 um of row and 2.09 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - inputs tied to
+   * - 2 scan flops (``flop_core``, ``flop_local``)
+     - SDFHx1
+     - D to TIELO
+   * - 3 AOI22
+     - AOI22x1
+     - TIEHI
+   * - 1 OAI22
+     - OAI22x1
+     - TIELO
+   * - 1 XOR2
+     - XOR2x1
+     - TIELO
+   * - 2 NAND2
+     - NAND2x1
+     - TIEHI
+   * - 2 NOR2
+     - NOR2x1
+     - TIELO
+   * - 2 INV
+     - INVx1
+     - TIEHI
+   * - 1 BUF
+     - BUFx2
+     - TIELO
+   * - TIELO and TIEHI
+     - TIELOx1, TIEHIx1
+     - 
+
+All gates are LVT. The mix follows what a small fix takes. Release 1.1's hangover change took
+16 flops (eight on ``pclk``, eight on ``core_clk``), 57 gates and 6 inverters, and a mux is an
+AOI22 with an inverter. The split of the inputs between the two tie cells keeps each at 18
+inputs or fewer. Gate outputs are left open.
+
+The names start with ``spare_`` and carry the grid position, for example
+``spare_c03_r01_aoi22_2`` or ``spare_c03_r01_flop_core``, with the tie nets
+``spare_c03_r01_lo`` and ``spare_c03_r01_hi``, so an ECO finds them with ``get_cells
+spare_c03_r01_*``. ``flow/spare_cells.tcl`` writes the list with places and clocks to
+``build/spares/flow/spare_cells.csv``.
+
+On the layout of release 1.3 the 58 clusters hold 928 cells, 1.5% of the 60,348 cells, and
+121 um2 of cell area. Utilization over the L with halos is 55.0% after detailed placement (54.6%
+in release 1.2) and 56.7% at global routing (56.2%).
+
+When they are made
+~~~~~~~~~~~~~~~~~~
+
+The clusters are created by ``flow/spare_cells.tcl`` right after the first global placement,
+before the scan stitch, so that the clock of each spare flop can follow the logic around it.
+Their sites are legal when they are made, and the cells are fixed at once, so the timing-driven
+placement and the detailed placement that follow work around them.
+
+Gates and tie cells are dont_touch, so that no repair, resizing or buffer removal touches them.
+The flops are fixed but not dont_touch, because the clock tree stage has to move their clock
+pins onto taps and leaf buffers, and it cannot take a pin off a dont_touch cell (design review
+S1). The spare check confirms after routing that each flop keeps its master, place, tied D and
+chain position.
+
+Clocks and chains
+~~~~~~~~~~~~~~~~~
+
+Each spare flop takes its clock from the tree, so a flop that a fix uses needs no clock wire
+of its own and the tree is balanced with it in place. ``flop_core`` of every cluster is on the
+ungated ``core_clk`` tree, so a fix in ungated logic (filter, taps, output) always has one
+nearby. ``flop_local`` takes the clock most common among the eight registers placed nearest to
+the cluster: a regional gate's branch, the ungated tree or ``pclk`` next to the register file
+(design review S2). The spare check gives the count by clock and region.
+
+The scan stitch takes the spare flops like any other, by domain and by place. ``core_clk``
+spares join the seven core chains, which stay within one flop of each other, and ``pclk``
+spares the ``pclk`` chain, so a flop that a fix uses stays scan-tested. The equivalence and RTL
+checks need no entry for the spares, because the gates drive nothing and the flops hold a
+constant outside shift.
+
+Reach in time
+~~~~~~~~~~~~~
+
+Every standard-cell site of release 1.3 lies within 13.8 um of a cluster centre, 7.2 um on
+average (the spare check). A spare gate at distance d adds a wire of d to its input and d back
+from its output, its own delay, and load on the driver that feeds it. ``checks/spare_reach.py``
+prices that from the SS Liberty tables with the flow's M2 and M3 figures (0.17 fF/um,
+0.041 kohm/um), a 30 ps input slew, 2 fF already on the driver, one input as the spare's load
+and the 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - added at 7.2 um
+     - added at 13.8 um
+   * - INVx1
+     - 32.2 ps
+     - 45.8 ps
+   * - NOR2x1
+     - 34.7 ps
+     - 47.7 ps
+   * - NAND2x1
+     - 39.1 ps
+     - 52.4 ps
+   * - AOI22x1, OAI22x1
+     - 40.2 to 40.4 ps
+     - 53.2 to 53.4 ps
+   * - BUFx2
+     - 40.7 ps
+     - 50.7 ps
+   * - XOR2x1
+     - 51.3 ps
+     - 61.6 ps
+
+A metal-only fix that adds a gate therefore holds only on paths with 35 to 60 ps of setup slack.
+The filter lanes, the LMS and the forming MACs have 20 to 26 ps at 833 ps (Budgets at 833 ps
+above), so a fault there that adds a gate needs new base layers (design review S3). A fix that
+only rewires existing cells, or adds a gate on a path with that much slack, can use the spares.
+The integration notes repeat this.
