@@ -11,14 +11,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set density 0.65
 global_placement -density $density
 
+# With spare cells the timing-driven pass comes first, so that each spare flop takes the clock
+# of the registers where they end up. The clusters are then fixed and the stitch takes them in.
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+    global_placement -timing_driven -skip_initial_place -density $density
     run_hook spare_cells
-}
-run_hook scan_stitch
-global_connect
+    run_hook scan_stitch
+    global_connect
+} else {
+    run_hook scan_stitch
+    global_connect
 
-global_placement -timing_driven -skip_initial_place -density $density
-global_connect
+    global_placement -timing_driven -skip_initial_place -density $density
+    global_connect
+}
 
 check_macros
 check_supplies built

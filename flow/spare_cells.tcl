@@ -197,18 +197,14 @@ proc run {} {
         error "spare cells: scan_en has no net"
     }
 
-    set clusters 0
-    set cells 0
+    # cluster sites: the centroid of the rows in each grid square that is at least 10% rows
+    set sites {}
     set skipped {}
-    set report [open $flow_build/spare_cells.csv w]
-    puts $report "cell,cluster,kind,master,x_um,y_um,orient,clock"
     for {set column 0} {$column < $columns} {incr column} {
         for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
             set square [list [expr {round([$die xMin] + $column * $pitch_x)}] [expr {round([$die yMin] + $grid_row * $pitch_y)}] \
                              [expr {round([$die xMin] + ($column + 1) * $pitch_x)}] [expr {round([$die yMin] + ($grid_row + 1) * $pitch_y)}]]
             set cluster [format "spare_c%02d_r%02d" $column $grid_row]
-
-            # the rows' share of the square and their centroid
             set area 0.0
             set sum_x 0.0
             set sum_y 0.0
@@ -229,74 +225,93 @@ proc run {} {
                 lappend skipped [format "%s (rows %.0f %%)" $cluster [expr {100 * $share}]]
                 continue
             }
-            set target_x [expr {round($sum_x / $area)}]
-            set target_y [expr {round($sum_y / $area)}]
-            set local {}
-            foreach obstacle $obstacles {
-                if {[overlaps $obstacle [list [expr {$target_x - 15 * $dbu}] [expr {$target_y - 15 * $dbu}] \
-                                              [expr {$target_x + 15 * $dbu}] [expr {$target_y + 15 * $dbu}]]]} {
-                    lappend local $obstacle
-                }
-            }
+            lappend sites [list $cluster [expr {round($sum_x / $area)}] [expr {round($sum_y / $area)}] $near_rows]
+        }
+    }
 
-            # clock of the nearest registers: the most common among the eight nearest
-            set nearest [lrange [lsort -real -index 0 [lmap register $registers {
-                lassign $register x y clock
-                list [expr {hypot($x - $target_x, $y - $target_y)}] $clock
-            }]] 0 7]
-            set votes [dict create]
-            foreach entry $nearest {
-                dict incr votes [[lindex $entry 1] getName]
+    # Clock of the second flop. Every cluster already has a flop on the ungated tree, so the
+    # second takes the clock most common among the registers that lie nearer to this cluster
+    # than to any other, leaving out the ungated tree. A gate's branch or pclk with fewer than
+    # eight registers there leaves it on the ungated tree. The pclk registers sit among core
+    # registers, and a vote of the eight nearest gave pclk to no cluster by the register file.
+    foreach site $sites {
+        set counts([lindex $site 0]) [dict create]
+    }
+    foreach register $registers {
+        lassign $register x y clock
+        set best {}
+        foreach site $sites {
+            lassign $site cluster target_x target_y
+            set distance [expr {hypot($x - $target_x, $y - $target_y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $cluster]
             }
-            set local_clock [lindex $nearest 0 1]
-            set most 0
-            foreach entry $nearest {
-                set count [dict get $votes [[lindex $entry 1] getName]]
-                if {$count > $most} {
-                    set most $count
-                    set local_clock [lindex $entry 1]
-                }
-            }
+        }
+        if {$clock ne $ungated} {
+            dict incr counts([lindex $best 1]) [$clock getName]
+        }
+    }
 
-            # cells, nets and ties
-            set tie(lo) [odb::dbNet_create $block ${cluster}_lo]
-            set tie(hi) [odb::dbNet_create $block ${cluster}_hi]
-            foreach {kind master_name polarity} $mix {
-                set master [$db findMaster $master_name]
-                if {$master eq "NULL"} {
-                    error "spare cells: no master $master_name"
+    set clusters 0
+    set cells 0
+    set report [open $flow_build/spare_cells.csv w]
+    puts $report "cell,cluster,kind,master,x_um,y_um,orient,clock"
+    foreach site $sites {
+        lassign $site cluster target_x target_y near_rows
+        set local {}
+        foreach obstacle $obstacles {
+            if {[overlaps $obstacle [list [expr {$target_x - 15 * $dbu}] [expr {$target_y - 15 * $dbu}] \
+                                          [expr {$target_x + 15 * $dbu}] [expr {$target_y + 15 * $dbu}]]]} {
+                lappend local $obstacle
+            }
+        }
+        set local_clock $ungated
+        set most 7
+        dict for {name count} $counts($cluster) {
+            if {$count > $most} {
+                set most $count
+                set local_clock [$block findNet $name]
+            }
+        }
+
+        # cells, nets and ties
+        set tie(lo) [odb::dbNet_create $block ${cluster}_lo]
+        set tie(hi) [odb::dbNet_create $block ${cluster}_hi]
+        foreach {kind master_name polarity} $mix {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "spare cells: no master $master_name"
+            }
+            set inst [odb::dbInst_create $block $master ${cluster}_$kind]
+            switch -glob $kind {
+                flop_* {
+                    [$inst findITerm D] connect $tie(lo)
+                    [$inst findITerm SE] connect $scan_en
+                    set clock [expr {$kind eq "flop_core" ? $ungated : $local_clock}]
+                    [$inst findITerm CLK] connect $clock
                 }
-                set inst [odb::dbInst_create $block $master ${cluster}_$kind]
-                switch -glob $kind {
-                    flop_* {
-                        [$inst findITerm D] connect $tie(lo)
-                        [$inst findITerm SE] connect $scan_en
-                        set clock [expr {$kind eq "flop_core" ? $ungated : $local_clock}]
-                        [$inst findITerm CLK] connect $clock
-                    }
-                    tielo { [$inst findITerm L] connect $tie(lo) }
-                    tiehi { [$inst findITerm H] connect $tie(hi) }
-                    default {
-                        foreach iterm [$inst getITerms] {
-                            if {[$iterm isInputSignal]} {
-                                $iterm connect $tie($polarity)
-                            }
+                tielo { [$inst findITerm L] connect $tie(lo) }
+                tiehi { [$inst findITerm H] connect $tie(hi) }
+                default {
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm connect $tie($polarity)
                         }
                     }
                 }
-                set taken [place_free $inst $target_x $target_y $near_rows $local]
-                lappend local $taken
-                lappend obstacles $taken
-                # The flops stay free, since the tree stage moves their clock pins.
-                $inst setDoNotTouch [expr {![string match flop_* $kind]}]
-                set location [$inst getLocation]
-                puts $report [format "%s,%s,%s,%s,%.3f,%.3f,%s,%s" [$inst getName] $cluster $kind $master_name \
-                    [um [lindex $location 0]] [um [lindex $location 1]] [$inst getOrient] \
-                    [expr {[string match flop_* $kind] ? [[[$inst findITerm CLK] getNet] getName] : ""}]]
-                incr cells
             }
-            incr clusters
+            set taken [place_free $inst $target_x $target_y $near_rows $local]
+            lappend local $taken
+            lappend obstacles $taken
+            # The flops stay free, since the tree stage moves their clock pins.
+            $inst setDoNotTouch [expr {![string match flop_* $kind]}]
+            set location [$inst getLocation]
+            puts $report [format "%s,%s,%s,%s,%.3f,%.3f,%s,%s" [$inst getName] $cluster $kind $master_name \
+                [um [lindex $location 0]] [um [lindex $location 1]] [$inst getOrient] \
+                [expr {[string match flop_* $kind] ? [[[$inst findITerm CLK] getNet] getName] : ""}]]
+            incr cells
         }
+        incr clusters
     }
     close $report
     global_connect
