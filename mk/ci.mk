@@ -4,11 +4,13 @@
 
 CI_DIR   := build/ci
 CI_STEPS := function function-hangover function-fast mutant-proof ram-enables model cases flow equivalence early floorplan \
-            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan phase-sweep-fails
+            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan spares-flow spares-equivalence spares-early \
+            spares-floorplan spares-check phase-sweep-fails
 # Steps joined by + run one after the other, since each needs the last one's layout or shares
 # its cores; the chains run side by side.
 CI_CHAINS := function function-hangover function-fast mutant-proof+ram-enables model+cases+floorplan-fails+phase-sweep-fails \
-             flow+equivalence+early+floorplan fast-flow+fast-equivalence+fast-early+fast-floorplan
+             flow+equivalence+early+floorplan \
+             fast-flow+fast-equivalence+fast-early+fast-floorplan+spares-flow+spares-equivalence+spares-early+spares-floorplan+spares-check
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -111,6 +113,28 @@ ci-fast-early:
 ci-fast-floorplan:
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(FAST_FLOW)/5_detail_place.def \
 	    FLOORPLAN_CHECK_CHAINS=$(FAST_FLOW)/scan_chains.txt FLOORPLAN_CHECK_OUTLINE=tests/cases/floorplan_outline_frozen.def
+
+# Release 1.3: the grade's netlist placed again with spare cells, after the grade's steps and on
+# their cores, since it takes the grade's synthesis. The spare check runs on the placed layout,
+# and its bad inputs are release 1.2's placed layout and a copy of this one with a spare gate's
+# input wired into the logic.
+ci-spares-flow:
+	$(MAKE) --no-print-directory spares-detail_place $(FAST_CI_CPUS)
+
+ci-spares-equivalence:
+	$(MAKE) --no-print-directory equivalence EQ_DESIGN=$(FAST_DESIGN) EQ_NETLIST=$(SPARES_FLOW)/scan_stitched.v \
+	    EQ_HINTS=$(SPARES_FLOW)/1_synth_stages EQ_FOLDER=equivalence_spares EQ_CPUS=8-11
+
+ci-spares-early:
+	signoff run signoff/$(DESIGN)_spares.toml --early $(SPARES_FLOW)/5_detail_place.def --out $(CI_DIR)/signoff-early-spares
+
+ci-spares-floorplan:
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(SPARES_FLOW)/5_detail_place.def \
+	    FLOORPLAN_CHECK_CHAINS=$(SPARES_FLOW)/scan_chains.txt FLOORPLAN_CHECK_OUTLINE=tests/cases/floorplan_outline_frozen.def
+
+ci-spares-check:
+	$(MAKE) --no-print-directory spare-check spare-check-fails SPARE_CHECK_DEF=$(SPARES_FLOW)/5_detail_place.def \
+	    SPARE_CHECK_REFERENCE= SPARE_CHECK_PLAIN_DEF=$(FAST_FLOW)/5_detail_place.def SPARE_CHECK_PLAIN_CHAINS=$(FAST_FLOW)/scan_chains.txt
 
 # The clock-phase sweep's bad input: release 1.1's bench without the line of design review G5
 # fails its frames run at 833 ps. The sweep itself runs outside CI (runs/phase_sweep.rst).
