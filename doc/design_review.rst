@@ -349,10 +349,10 @@ of the cells, and about half a point of utilization, not one).
        pclk flops, and every planned spare was on core_clk, so a spare taking ``pwdata`` would
        be an unsynchronized crossing.
      - medium
-     - Spares are created after the first global placement. One flop of each cluster is on
-       the ungated core_clk tree, and the other takes the clock most common among the eight
-       registers placed nearest to it, pclk included. The chains are stitched by domain, pclk
-       spares into the pclk chain.
+     - Spares are created after global placement. One flop of each cluster is on the ungated
+       core_clk tree, and the other takes the most common gate branch or pclk among the
+       registers nearest that cluster, or the ungated tree where none has eight there. The
+       chains are stitched by domain, pclk spares into the pclk chain.
      - the spare check's count of flops by clock and region; scan shift through every chain
        on the routed netlist; the sign-off command's crossings check
    * - S3

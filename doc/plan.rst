@@ -771,17 +771,20 @@ The names start with ``spare_`` and carry the grid position, for example
 spare_c03_r01_*``. ``flow/spare_cells.tcl`` writes the list with places and clocks to
 ``build/spares/flow/spare_cells.csv``.
 
-On the layout of release 1.3 the 58 clusters hold 928 cells, 1.5% of the 60,348 cells, and
-121 um2 of cell area. Utilization over the L with halos is 55.0% after detailed placement (54.6%
-in release 1.2) and 56.7% at global routing (56.2%).
+On the routed layout of release 1.3 the 58 clusters hold 928 cells, 1.53% of the 60,470 cells,
+and 121 um2 of cell area (the spare check). Utilization over the L with halos is 55.0% after
+detailed placement (54.6% in release 1.2) and 56.5% at global routing (56.2%), by the stage
+reports.
 
 When they are made
 ~~~~~~~~~~~~~~~~~~
 
-The clusters are created by ``flow/spare_cells.tcl`` right after the first global placement,
-before the scan stitch, so that the clock of each spare flop can follow the logic around it.
-Their sites are legal when they are made, and the cells are fixed at once, so the timing-driven
-placement and the detailed placement that follow work around them.
+The clusters are created by ``flow/spare_cells.tcl`` after global placement, both its passes,
+and before the scan stitch, so that the clock of each spare flop can follow the logic that ends
+up around it. For this release the timing-driven pass therefore runs before the stitch, where
+the grade stitches between the two passes. The spares' sites are legal when they are made, and
+the cells are fixed at once, so the detailed placement that follows moves the other cells off
+them.
 
 Gates and tie cells are dont_touch, so that no repair, resizing or buffer removal touches them.
 The flops are fixed but not dont_touch, because the clock tree stage has to move their clock
@@ -795,9 +798,14 @@ Clocks and chains
 Each spare flop takes its clock from the tree, so a flop that a fix uses needs no clock wire
 of its own and the tree is balanced with it in place. ``flop_core`` of every cluster is on the
 ungated ``core_clk`` tree, so a fix in ungated logic (filter, taps, output) always has one
-nearby. ``flop_local`` takes the clock most common among the eight registers placed nearest to
-the cluster: a regional gate's branch, the ungated tree or ``pclk`` next to the register file
-(design review S2). The spare check gives the count by clock and region.
+nearby. ``flop_local`` takes the clock of the registers around the cluster, those nearer to it
+than to any other cluster. Since ``flop_core`` already gives the ungated tree, it takes the
+most common regional gate branch or ``pclk`` among them, and stays on the ungated tree where
+none of those has eight registers there (design review S2). The ``pclk`` registers of the
+register file sit among core registers, so a vote of the eight nearest registers, which an
+earlier layout used, put no cluster on ``pclk``. The routed layout has 81 spare flops on the
+ungated tree (58 ``flop_core`` and 23 ``flop_local``), 27 on the solver's gate, 6 on the LMS
+gate and 2 on ``pclk`` beside the register file (the spare check).
 
 The scan stitch takes the spare flops like any other, by domain and by place. ``core_clk``
 spares join the seven core chains, which stay within one flop of each other, and ``pclk``
