@@ -251,7 +251,7 @@ schedules, the utilization, the mean latencies and the trunk.
      - The plan and the integration notes give the grade's mean latency at SS and FF (and
        of pclk and scan_clk), and the top re-balances for the grade.
      - ``mean_at_registers`` of the grade's routed trunk table, the means of the whole
-       sign-off run (293.2 and 172.9 ps), and its port skew (34.8 ps, limit 41.6 ps)
+       sign-off run (293.2 and 172.9 ps), and its port skew (10.1 ps, limit 41.6 ps)
    * - G3
      - The balance target quoted set B's latest register (305.7 ps) as the solver tree's,
        whose mean was 297.5 ps. Aimed 5 ps short of 305 ps, the small trees land near

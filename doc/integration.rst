@@ -896,11 +896,13 @@ What the top level sees differently:
 
 - Insertion is 265.5 to 302.6 ps at SS over 8,286 sinks (skew 37.1 ps) and 159.8 to 182.0 ps at
   FF (skew 22.2 ps), by the project clock check. Every ``core_clk`` port register is within
-  34.8 ps of the mean at SS (limit 41.6 ps, 5% of the period).
-- That 34.8 ps is the figure that a later change of the grade's trunk must watch. The port
-  budgets count from the mean arrival, so a port register that moves further from the mean
-  takes the difference from the top's budget, and only 6.8 ps are left before the limit. The
-  releases at 941 ps sit 3.2 ps from their mean against a limit of 47 ps.
+  10.1 ps of the mean at SS (limit 41.6 ps, 5% of the period), and the releases at 941 ps sit
+  3.2 ps from their mean against a limit of 47 ps. These notes gave 34.8 ps before, which is
+  the spread of the ``scan_clk`` port registers in shift (limit 500 ps), read as the
+  ``core_clk`` figure.
+- The port budgets count from the mean arrival, so a port register that moves further from the
+  mean takes the difference from the top's budget. A later change of the grade's trunk must
+  watch this figure.
 - The workload draws 76.4 mW at 833 ps with the SRAMs at 3.4 mW each, against 67.4 mW for
   release 1.1, and the static drop is 0.95% a rail (whole sign-off run of the grade).
 - Worst hold is +9.5 ps at FF, in shift (+11.2 ps in func), and worst setup +25.7 ps at SS in

@@ -561,7 +561,7 @@ the full 108 ps. Figures are from the grade's sign-off run on the layout of ``bu
    * - receive pin to input register
      - 833 - 375 - 30 = 428 ps
      - 536 ps
-     - met, port registers within 34.8 ps of the mean (limit 41.6 ps)
+     - met, port registers within 10.1 ps of the mean (limit 41.6 ps)
    * - transmit pin to input register
      - 833 - 470 - 30 = 333 ps
      - 441 ps

@@ -183,9 +183,10 @@ Open items
   21 windows with cells are unchecked (`grade closure <../runs/fast_closure.rst>`__, DRC after
   sign-off).
 - Margins. The speed grade takes the plan's Insertion margin changes and ends at 302.6 ps
-  (47.4 ps under the limit), with hold at +9.5 ps. Its port registers sit 34.8 ps from the mean
-  arrival against a limit of 41.6 ps, the figure that a later change of its trunk must watch
-  (integration notes, Release 1.2 speed grade).
+  (47.4 ps under the limit), with hold at +9.5 ps. Its ``core_clk`` port registers sit 10.1 ps
+  from the mean arrival at SS against a limit of 41.6 ps. The 34.8 ps given here before was the
+  spread of the ``scan_clk`` port registers in shift, whose limit is 500 ps, read as the
+  ``core_clk`` figure (integration notes, Release 1.2 speed grade).
 - Phase sweep. The sweep ran the bench at 21 periods in 8 ps steps, in RTL only. Periods
   between the steps, other ``pclk`` periods and gate-level runs at other periods were not swept
   (`phase sweep <../runs/phase_sweep.rst>`__).

@@ -254,7 +254,7 @@ Margins beside release 1.0
      - +296.5 / +97.5 ps
    * - port registers against the mean, limit 5% of the period
      - 3.2 ps of 47 ps
-     - 34.8 ps of 41.6 ps
+     - 10.1 ps of 41.6 ps
    * - SLVT share (project script)
      - 2.2%
      - 11.9%
@@ -274,8 +274,11 @@ What failed or went unchecked
   few ps, but their timing is not the grade's.
 - About 59% of the die's DRC windows were not judged in any of the five draws; the later
   draws are recorded below (DRC after sign-off).
-- The port registers are 34.8 ps from the mean against a limit of 41.6 ps, closer than in the
-  release, since the earlier trunk leaves the port branches further from the mean.
+- The ``core_clk`` port registers are 10.1 ps from the mean against a limit of 41.6 ps, further
+  than in the release, since the earlier trunk leaves the port branches further from the mean.
+  This record gave 34.8 ps before, the ``scan_clk`` port registers' spread in shift (limit
+  500 ps) read as the ``core_clk`` figure, by ``port_skew/func/SS/core_clk`` and
+  ``port_skew/shift/SS/scan_clk`` of the clean build of ``6081559``.
 - The SLVT share of the final DEF (11.9% of 59,780 cells by the project's script) is above
   release 1.0's 2.2%, and leakage rises with it (1.29 mW at the power corner, 1.24 mW in
   release 1.1).
