@@ -919,6 +919,101 @@ SIGNOFF PASS, with the testbench's line for design review G5. Its views in ``vie
 those of that build, which equal the committed ones byte for byte. The README lists what stands
 open.
 
+Release 1.3 spare cells
+-----------------------
+
+Release 1.3 (``apolda_sic_spares``) is the grade laid out again with spare cells, so that the
+next fix can be made in metal only. It takes the grade's slot: the same synthesized netlist,
+constraints and trunk plan, a LEF equal to release 1.2's byte for byte (``make
+spares-lef-compare``), and a frozen check against release 1.2's layout for ports, pins, pin
+order, outline and M9. ``make spares-views`` writes its views into ``build/spares/views/``, and
+the LEF and Liberty are committed under ``views/spares/``. For the top level only the clock
+arrival moves, by a few picoseconds:
+
+.. list-table:: Mean clock arrival at the registers, record run of release 1.3
+   :header-rows: 1
+
+   * - clock
+     - release 1.3, SS
+     - release 1.3, FF
+     - release 1.2, SS
+     - release 1.2, FF
+   * - ``core_clk``
+     - 297.6 ps
+     - 176.0 ps
+     - 293.2 ps
+     - 172.9 ps
+   * - ``pclk``
+     - 296.7 ps
+     - 179.0 ps
+     - 308.1 ps
+     - 186.8 ps
+   * - ``scan_clk`` (shift)
+     - 303.1 ps
+     - 179.5 ps
+     - 299.0 ps
+     - 176.5 ps
+
+Every ``core_clk`` port register is within 5.4 ps of the mean at SS (limit 41.6 ps). Worst
+setup is +25.6 ps at SS in func and worst hold +10.3 ps at FF, on the scan link between two
+spare flops. The workload draws 76.5 mW and the static drop is 0.95% a rail.
+
+The spares
+~~~~~~~~~~
+
+There are 58 clusters of 16 cells, 42 in the bottom leg and 16 in the upper leg, 928 cells in
+all. Each holds two SDFHx1 scan flops, three AOI22x1, one OAI22x1, one XOR2x1, two NAND2x1, two
+NOR2x1, two INVx1, one BUFx2 and a TIELO and a TIEHI cell, all LVT. Their names carry the grid
+position (``spare_cCC_rRR_KIND``), and ``build/spares/flow/spare_cells.csv`` lists each with its
+place and clock. The 116 flops are clocked as follows:
+
+.. list-table:: Spare flops by clock, spare check of the routed layout
+   :header-rows: 1
+
+   * - clock
+     - ``flop_core``
+     - ``flop_local``
+   * - ungated ``core_clk``
+     - 58
+     - 23
+   * - ``u_gate_solver`` branch
+     - 0
+     - 27
+   * - ``u_gate_lms`` branch
+     - 0
+     - 6
+   * - ``pclk``
+     - 0
+     - 2
+
+The two ``pclk`` flops sit in the clusters by the register file at the left end of the bottom
+leg. The set A and set B gates have no spare flop of their own. A fix there takes a flop on the
+ungated tree only if it may run while the set's gate is closed.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A fix takes the nearest cluster's cells by name and leaves the base layers alone. Gate inputs
+come off their tie net (``spare_cCC_rRR_lo`` or ``_hi``) and go to the logic, and the gate's
+output is wired to its load. Spare flops are already on a clock tree and in a scan chain, with D
+tied low. A fix rewires D and QN and leaves CLK, SE and the chain link as they are, so the tree
+stays balanced and the flop stays scan-tested. A fix that needs a flop on a clock that the
+cluster does not offer takes one from a neighbouring cluster, or needs new base layers. The
+routed database goes through the flow's ECO stage, which times both modes at SS and FF. The
+spare check as it stands fails on every spare that a fix has taken, so the fix must name the
+spares it uses and the check needs an option to leave them out; that option is not written
+yet.
+
+A spare is not free in time. Every row site lies within 13.8 um of a cluster centre, 7.2 um on
+average. A spare gate there adds 32 to 51 ps at the mean distance and 46 to 62 ps at the
+largest, at SS with the 5% derate, INVx1 the least and XOR2x1 the most (``checks/spare_reach.py``,
+plan, Spare cells). The filter lanes, the LMS and the forming MACs have 20 to 26 ps of setup
+slack at 833 ps, so a fix there that adds a gate needs new base layers. A fix that only
+rewires cells already in place is not limited this way.
+
+Release 1.3 is signed off by its whole sign-off run with ``--record``; the README names the
+commit of the clean build and release run.
+
 What the figures rest on
 ------------------------
 
