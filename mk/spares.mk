@@ -10,7 +10,7 @@ SPARES_CHECKS := $(SPARES)/checks
 # the command line wins over the grade's.
 SPARES_SETTINGS = $(FAST_SETTINGS) FLOW=$(SPARES_FLOW) SYNTH_FROM=$(FAST_FLOW) SPARE_CELLS=1
 
-.PHONY: spares-views spares-checks spares-signoff spares-lef-compare spares-lef-compare-fails
+.PHONY: spares-views spares-checks spares-signoff spares-lef-compare spares-lef-compare-fails spares-picture
 
 # any layout stage, for example make spares-detail_place or make spares-final
 spares-%: eco-source
@@ -51,3 +51,8 @@ spares-signoff: spares-final
 	signoff run signoff/$(DESIGN)_spares.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory spares-checks || status=1; \
 	exit $$status
+
+# the README's picture of this release
+spares-picture: spares-final
+	PICTURE_DEF=$(SPARES_FLOW)/final.def PICTURE_OUT=runs/routed_1_3.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture_release.tcl > $(SPARES)/picture.log 2>&1
