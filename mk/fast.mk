@@ -52,7 +52,7 @@ fast-checks: fast-final
 FAST_LEF_REFERENCE := views/hangover/apolda_sic.lef
 fast-lef-compare:
 	cmp $(FAST_VIEWS)/apolda_sic.lef $(FAST_LEF_REFERENCE)
-	@echo "the grade's LEF equals release 1.1's"
+	@echo "$(FAST_VIEWS)/apolda_sic.lef equals $(FAST_LEF_REFERENCE) byte for byte"
 
 # a copy with the first VDD strap moved by 0.1 um
 fast-lef-compare-fails:
