@@ -7,8 +7,9 @@ CI_STEPS := function function-hangover function-fast mutant-proof ram-enables mo
             floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan spares-flow spares-equivalence spares-early \
             spares-floorplan spares-check phase-sweep-fails
 # Steps joined by + run one after the other, since each needs the last one's layout or shares
-# its cores; the chains run side by side.
-CI_CHAINS := function function-hangover function-fast mutant-proof+ram-enables model+cases+floorplan-fails+phase-sweep-fails \
+# its cores; the chains run side by side. The SRAM enable checks run beside the mutant proofs,
+# on cores 12 to 14, which only the placement of the grade's chain shares.
+CI_CHAINS := function function-hangover function-fast mutant-proof ram-enables model+cases+floorplan-fails+phase-sweep-fails \
              flow+equivalence+early+floorplan \
              fast-flow+fast-equivalence+fast-early+fast-floorplan+spares-flow+spares-equivalence+spares-early+spares-floorplan+spares-check
 
@@ -68,7 +69,7 @@ ci-mutant-proof:
 	$(MAKE) --no-print-directory mutant-proof mutant-proof-fails
 
 ci-ram-enables:
-	$(MAKE) --no-print-directory ram-enables ram-enables-fails
+	$(MAKE) --no-print-directory ram-enables ram-enables-fails MUTANT_PROOF_CPUS=12-14
 
 ci-model:
 	$(MAKE) --no-print-directory model-test
