@@ -280,3 +280,63 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (27 draws in all, 207 of 392 windows)
      - n/a
      - `grade closure <fast_closure.rst>`_
+   * - release 1.3 run 1: 56 spare clusters after the first global placement, whole sign-off run (``-j 12``)
+     - ``603b4ff``
+     - GDS; 30 passed, record failed (no row yet); spare check failed on reach (51.4 um)
+     - +35.7
+     - 0
+     - +12.9
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,918 um2
+     - `spares closure <spares_closure.rst>`_
+   * - release 1.3 run 2: 58 clusters (squares of 10% rows), flow and project checks
+     - ``54262a1``
+     - GDS; project checks PASS, six spare flops off their registers' clock; record run stopped
+     - +16.5 (eco stage)
+     - 0
+     - +1.5 (eco stage)
+     - 0
+     - not run
+     - n/a
+     - `spares closure <spares_closure.rst>`_
+   * - release 1.3 run 3: timing-driven placement ahead of the spares, clocks by the eight nearest registers
+     - working tree of ``67b3974``
+     - GDS; no spare flop on pclk (design review S2), not signed off
+     - +23.6 (eco stage)
+     - 0
+     - +9.8 (eco stage)
+     - 0
+     - not run
+     - n/a
+     - `spares closure <spares_closure.rst>`_
+   * - release 1.3 run 4: second flop on its cluster's gate branch or pclk, record run (``-j 12 --record``)
+     - ``2c3c4eb``
+     - GDS; SIGNOFF PASS, 30 passed; project checks PASS
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,899 um2, 60,470 cells
+     - `spares closure <spares_closure.rst>`_
+   * - release 1.3 DRC draws, seeds 2 to 4
+     - layout of ``2c3c4eb``
+     - drc group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (4 draws in all, 152 of 392 windows)
+     - n/a
+     - `spares closure <spares_closure.rst>`_
+   * - release 1.3 clean build (``make signoff``, four designs) and release run
+     - ``f4fbbab``
+     - GDS; SIGNOFF PASS for all four, project checks PASS; ``--release`` SIGNOFF PASS, 30 passed
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (default draw)
+     - 8,899 um2, 60,470 cells
+     - `clean builds <signoff_clean.rst>`_

@@ -369,3 +369,79 @@ and, condensed, from the release reports of releases 1.0 and 1.1::
 
 The default mutant draw of the grade left survivors 20 and 103, as on release 1.1; the draws
 with three more seeds are in `runs/mutants.rst <mutants.rst>`_.
+
+Release 1.3 signed off: spare cells, ``f4fbbab``
+------------------------------------------------
+
+``make signoff`` ran in a fresh clone of ``f4fbbab`` with an empty build folder, on a machine
+that had none of the earlier builds. ``f4fbbab`` holds release 1.3 (``cdec8d0``) and adds only
+the README picture's script and its picture, which no stage reads. It took 3 h 16 min 32 s
+(20:43 to 23:59 UTC), with a CI run on a clean clone beside it for the first 32 minutes, and
+made no ``make: ***`` error line. Each of the four whole sign-off runs ran at ``-j 12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - project checks
+   * - ``signoff/apolda_sic.toml`` (release 1.0)
+     - SIGNOFF PASS, 29 passed
+     - +33.6 / +5.8
+     - all PASS
+   * - ``signoff/apolda_sic_hangover.toml`` (release 1.1)
+     - SIGNOFF PASS, 30 passed
+     - +33.6 / +5.9
+     - all PASS
+   * - ``signoff/apolda_sic_fast.toml`` (release 1.2)
+     - SIGNOFF PASS, 30 passed
+     - +25.7 / +9.5
+     - all PASS
+   * - ``signoff/apolda_sic_spares.toml`` (release 1.3)
+     - SIGNOFF PASS, 30 passed; frozen 5 of 5 against release 1.2, goals 7 of 7, record 20 of
+       20
+     - +25.6 / +10.3
+     - all PASS (scan shift 2048 bits through 8 chains, reset state, clock targets, SLVT 9.9%,
+       floorplan and chains against release 1.2's outline, spare check and its two bad
+       inputs, LEF read-back, LEF equal to release 1.2's and its bad input)
+
+The final DEFs are byte for byte those of the earlier builds: ``f0f5c3d2`` (1.0), ``624420b2``
+(1.1), ``cad68ea8`` (1.2) and ``0e1c05be`` (1.3, the layout of the record run of ``2c3c4eb``).
+Every run's rebuilt check found the committed LEF and Liberty views equal to the built ones, and
+every record check matched its 20 figures, so no row of ``runs/signoff.csv`` changed. The clone
+had no change in ``git status`` afterwards.
+
+Then ``signoff run signoff/apolda_sic_spares.toml --release -j 12 --out
+build/signoff-release/apolda_sic_spares`` ran on that build, beside the last minutes of ``make
+spares-checks``. It took 37 min 46 s and gave ``SIGNOFF PASS apolda_sic_spares: 30 passed; not
+applicable: lock, antenna, levels, faults``. Excerpts of its report::
+
+    slack    setup/func/SS              0.025573 ns (at least 0), u_cancel_filter.operand_x[1][19]$_DFF_P_/QN to u_cancel_filter.group_lane[1].u_multi
+    slack    hold/func/FF               0.010259 ns (at least 0), spare_c05_r04_flop_local/QN to spare_c06_r04_flop_core/SI
+    slack    hold/shift/FF              0.010259 ns (at least 0), spare_c05_r04_flop_local/QN to spare_c06_r04_flop_core/SI
+    clocks   port_skew/func/SS/core_clk 0.0053588 ns (at most 0.04165), u_stream_input.tx_data_q[7]$_DFF_P_/CLK at 0.2922, mean 0.2976
+    ir       drop/VDD                   0.94543 % (at most 2), 6.62 mV at u_snapshot_unit.u_set_a_tx_lo.u_macro (7.26, 113.28)
+    ir       drop/VSS                   0.76486 % (at most 2), 5.35 mV at u_snapshot_unit.u_set_a_rx_lo.u_macro (33.98, 112.896)
+    frozen   pins                       0 changes
+    frozen   layer/M9                   0 changes
+    goals    bench_latency_cycles/max   6 (at most 6)
+    power    total                      76.47 mW on the run test=workload, mode func, corner TT
+    coverage lines                      100 % (at least 90), 1038 of 1038 covered
+    coverage branches                   98.768 % (at least 90), 401 of 406 covered
+    mutants  all                        96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants  control                    95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    bench    clock/core_clk             period_ns is 0.833; the runs applied 0.833 ns
+
+The survivors are mutants 20 and 103, as in release 1.2's draws. The whole sign-off run of
+``make signoff`` counts branches with the scan capture bench too (402 of 406, 99.0%); the
+release run counts the testbench alone.
+
+``.ci/run`` on a clean clone of ``f4fbbab``, beside the first 32 minutes of this build, passed
+its 22 steps in 31 min 37 s. Alone on the machine, ``.ci/run`` on a clean clone of ``76906be``
+passed 22 of 22 in 33 min 28 s: the mutant proofs (1,398 s) and then the SRAM enable checks
+(601 s) shared cores 8 to 11 in one chain. With the enable checks in a chain of their own on
+cores 12 to 14 (``b7ec63e``), a clean clone passed 22 of 22 in 24 min 44 s, alone, with the
+mutant proofs (1,475 s) the longest chain. This machine is slower than the one of the record
+run: the same whole sign-off run of release 1.3 took 34.6 minutes in this build against 20.8
+there, and the CI of ``737f96a`` took 19 min 53 s there.
