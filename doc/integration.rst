@@ -1011,8 +1011,10 @@ plan, Spare cells). The filter lanes, the LMS and the forming MACs have 20 to 26
 slack at 833 ps, so a fix there that adds a gate needs new base layers. A fix that only
 rewires cells already in place is not limited this way.
 
-Release 1.3 is signed off by its whole sign-off run with ``--record``; the README names the
-commit of the clean build and release run.
+Release 1.3's figures here come from its whole sign-off run with ``--record`` (layout of
+``2c3c4eb``). ``make signoff`` in a fresh clone of ``f4fbbab`` rebuilt the same final DEF
+(``0e1c05be``) and views, matched all 20 recorded figures and gave SIGNOFF PASS, and so did the
+release run on that build (release history, Release 1.3).
 
 What the figures rest on
 ------------------------

@@ -1,16 +1,18 @@
 Apolda-SIC release history
 ==========================
 
-Apolda-SIC has three signed-off releases, all in the same L-shaped footprint. Release 1.0 is
+Apolda-SIC has four signed-off releases, all in the same L-shaped footprint. Release 1.0 is
 the block at 1.0625 GHz (941 ps). Release 1.1 adds a programmable hangover of the clip flag as
 a functional ECO on the routed layout of release 1.0. Release 1.2 is the RTL of release 1.1
 synthesized and laid out again for 1.2 GHz (833 ps), as a speed grade that takes the same slot
-in the top level. Every release still rebuilds and signs off from the newest checkout.
+in the top level. Release 1.3 is that speed grade laid out again with spare cells, so that the
+next fix can be made in metal only. Every release still rebuilds and signs off from the newest
+checkout.
 
 In the tables, a clean build is ``make signoff`` in a fresh clone of the named commit with an
 empty build folder. It runs the whole sign-off run ``signoff run signoff/NAME.toml`` of each
 design and then the project's own checks of that layout (``make checks floorplan-check
-lef-check``, ``make eco-checks`` or ``make fast-checks``). The project clock check is the
+lef-check``, ``make eco-checks``, ``make fast-checks`` or ``make spares-checks``). The project clock check is the
 ``make clock-targets`` part of those checks. A release run is ``signoff run signoff/NAME.toml
 --release`` on a clean build. The runs are listed in the `run table <../runs/README.rst>`__ with
 their records.
@@ -18,6 +20,169 @@ their records.
 An open item is listed once, at the release that first had it. Items that concern the kit, the
 sign-off command or the RTL that the releases have in common stand for the later releases as
 well.
+
+Release 1.3, the speed grade with spare cells
+---------------------------------------------
+
+Release 1.3 is commit ``cdec8d0``, design ``apolda_sic_spares`` with the configuration
+``signoff/apolda_sic_spares.toml``, whose limits are the grade's under the new name.
+
+What changed
+~~~~~~~~~~~~
+
+The grade's synthesized netlist is placed and routed again with 58 clusters of 16 spare cells
+(two scan flops, three AOI22, one OAI22, one XOR2, two NAND2, two NOR2, two INV, one BUF, a
+TIELO and a TIEHI), 928 cells in all, so that the next change can be made in metal only. The
+RTL, constraints, trunk plan and footprint are the grade's, and the LEF equals release 1.2's
+byte for byte. The clusters are made after global placement on a 19.6 um grid over the rows.
+Gates and tie cells are dont_touch, flops are fixed and free, and the flops are on the clock
+trees and in the scan chains by domain. The plan is in the design plan (Spare cells), the review
+rows S1 to S3 in the design review (Release 1.3 spare cells), the runs in the
+`spares closure record <../runs/spares_closure.rst>`__, and how a metal-only change uses the
+spares in the integration notes (Release 1.3 spare cells).
+
+Closed for this release: the plan section and review rows S1 to S3, the layout with every
+target of the grade met, the frozen footprint against release 1.2, the spare check with its two
+bad inputs, the hand-off views (``views/spares/``) and their integration notes, and the spares'
+reach in picoseconds. Nothing stands in ``signoff/pending``.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The release is built in ``build/spares`` by the release's own stages (``mk/spares.mk``), from
+the grade's synthesized netlist. Any stage runs as ``make spares-STAGE``. ``make spares-views``
+writes the hand-off views, ``make spares-checks`` runs the grade's project checks, the
+floorplan check against release 1.2's outline, the spare check on the routed layout against the
+placed one (``make spare-check`` and ``make spare-check-fails``) and the LEF comparison with
+release 1.2's, and ``make spares-signoff`` runs its sign-off. ``make spares-picture`` draws the
+README's picture. ``make signoff`` builds it after the grade.
+
+``make signoff`` in a fresh clone of ``f4fbbab``, which is ``cdec8d0`` with the README picture's
+script added, built all four designs on a machine with none of the earlier builds and gave
+SIGNOFF PASS for each (29, 30, 30 and 30 items), with every project check passing. The final
+DEFs of releases 1.0 to 1.2 are byte for byte as released (``f0f5c3d2``, ``624420b2``,
+``cad68ea8``), release 1.3's is ``0e1c05be``, the layout of the record run, and every committed
+view equals the built one. The release run ``signoff run signoff/apolda_sic_spares.toml
+--release`` on that build gave SIGNOFF PASS, 30 passed (`clean builds
+<../runs/signoff_clean.rst>`__, Release 1.3 signed off).
+
+CI runs release 1.3's flow through detailed placement after the grade's steps, its equivalence
+with release 1.1's RTL, its early run, the floorplan check against release 1.1's outline (the
+same L as release 1.2's), and the spare check on the placed layout with its two bad inputs.
+The function checks are not repeated for it, since its RTL and testbench are the grade's.
+
+.. image:: ../runs/routed_1_3.png
+   :width: 600
+
+The routed release 1.3 (layout of ``cdec8d0``), in release 1.2's outline and pins.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets against measured figures, release 1.3 (signed off at ``cdec8d0``)
+   :header-rows: 1
+   :widths: 26 22 32 20
+
+   * - target
+     - specification or target
+     - measured
+     - run
+   * - clock period at SS, setup
+     - 833 ps
+     - +25.6 ps slack, routed, extracted, worst of modes and corners
+     - clean build of ``f4fbbab``
+   * - hold at FF
+     - 0 ps
+     - +10.3 ps (func and shift, on a scan link between two spare flops)
+     - clean build of ``f4fbbab``
+   * - testbench, all runs
+     - every run passes
+     - 17 of 17 items
+     - clean build of ``f4fbbab``
+   * - output beats, latency, solve at 16 taps
+     - 4 cycles a beat, exactly 6 cycles, 45,000 cycles
+     - 4.000, 6, 38,533 as the locked goal scales it
+     - testbench ``test=workload``, clean build of ``f4fbbab``
+   * - footprint
+     - release 1.2's ports, pins, pin order, outline and M9
+     - kept (frozen check 5 of 5), LEF equal to release 1.2's
+     - clean build of ``f4fbbab``, ``make spares-lef-compare``
+   * - spare cells
+     - about 56 clusters of about 16 cells, 20 um grid
+     - 58 clusters, 928 cells, 1.53% of the cells, every row site within 13.8 um of a cluster
+       (7.2 um on average)
+     - ``make spare-check`` on the routed layout
+   * - spare flops by clock
+     - one ungated in each cluster, the other from its registers' clock
+     - 81 ungated, 27 solver gate, 6 LMS gate, 2 ``pclk``
+     - ``make spare-check`` on the routed layout
+   * - cells
+     - about 50,000
+     - 52,476 synthesized, 60,470 placed and routed
+     - clean build of ``f4fbbab``, project SLVT script
+   * - SLVT share
+     - 25% at most
+     - 9.9% of the routed cells
+     - project check of the layout
+   * - utilization in the frozen L, halos included
+     - as measured
+     - 55.0% after detailed placement, 56.5% at global routing (release 1.2: 54.6% and 56.2%)
+     - stage reports
+   * - insertion delay pin to every ``core_clk`` sink
+     - 350 ps at most
+     - 265.5 to 302.4 ps at SS, 158.0 to 182.2 ps at FF
+     - project clock check of the layout
+   * - skew across ``core_clk``
+     - 80 ps at most
+     - 37.0 ps at SS, 24.2 ps at FF
+     - project clock check of the layout
+   * - gate latency against the trunk plan
+     - within 25 ps
+     - -10.7 to +10.9 ps at SS
+     - project clock check of the layout
+   * - gate enables
+     - setup at SS and hold at FF against the gate's arrival
+     - +258.9 ps and +100.7 ps at the worst gates
+     - project clock check of the layout
+   * - ``core_clk`` port registers from the mean arrival
+     - 41.6 ps at most (5% of the period)
+     - 5.4 ps at SS
+     - clean build of ``f4fbbab``
+   * - mean clock arrival for the top level
+     - given at SS and FF
+     - 297.6 ps at SS, 176.0 ps at FF (release 1.2: 293.2 and 172.9 ps)
+     - clean build of ``f4fbbab``
+   * - static IR drop per rail, power
+     - 2%, none stated (macros 3.4 mW each)
+     - 0.95%, 76.5 mW
+     - clean build of ``f4fbbab``
+   * - coverage, mutants
+     - 90%, the locked bars
+     - lines 100%, branches 98.8% by the testbench alone (99.0% with the scan capture bench);
+       29 of 30 and 19 of 20
+     - release run on the clean build of ``f4fbbab``
+   * - DRC
+     - no judged marker
+     - 0 judged markers in 4 draws, 152 of 392 windows judged (152 of the 228 with cells)
+     - record run and ``--only drc --seed`` 2 to 4 on its layout
+   * - CI time on a clean checkout
+     - about 20 minutes
+     - 24 min 44 s alone, 22 of 22 steps in eight chains side by side (19 min 53 s for
+       ``737f96a`` on a faster machine, with a project check beside it)
+     - ``.ci/run``, commit ``b7ec63e``
+
+Open
+~~~~
+
+- DRC: four draws (the default and seeds 2 to 4) judged 152 of the 392 windows, 152 of the
+  228 that hold cells, with no judged marker. The notch's 112 windows hold nothing and the 52
+  over the SRAMs were not drawn, as on release 1.2 (`spares closure
+  <../runs/spares_closure.rst>`__).
+- The set A and set B gates have no spare flop on their branch, and a fix in the filter lanes,
+  the LMS or the forming MACs that adds a gate misses setup and needs new base layers
+  (integration notes, Release 1.3 spare cells).
+- A used spare fails the spare check, which has no option yet to leave out the spares that a
+  fix has taken.
 
 Release 1.2, the 1.2 GHz speed grade
 ------------------------------------
