@@ -1,0 +1,103 @@
+{
+  "top": "apolda_sic",
+  "files": [
+    "build/metal/src/rtl/sync_2ff.sv",
+    "build/metal/src/rtl/reset_sync.sv",
+    "build/metal/src/rtl/clock_mux.sv",
+    "build/metal/src/rtl/clock_gate.sv",
+    "build/metal/src/rtl/clock_sequencer.sv",
+    "build/metal/src/rtl/sram_256x32.sv",
+    "build/metal/src/rtl/sram_256x64.sv",
+    "build/metal/src/rtl/complex_multiplier.sv",
+    "build/metal/src/rtl/complex_mac.sv",
+    "build/metal/src/rtl/sweep_mac.sv",
+    "build/metal/src/rtl/reciprocal_divider.sv",
+    "build/metal/src/rtl/solution_scale.sv",
+    "build/metal/src/rtl/stream_input.sv",
+    "build/metal/src/rtl/clip_detector.sv",
+    "build/metal/src/rtl/lms_update.sv",
+    "build/metal/src/rtl/cancel_filter.sv",
+    "build/metal/src/rtl/reacq_solver.sv",
+    "build/metal/src/rtl/snapshot_unit.sv",
+    "build/metal/src/rtl/apb_registers.sv",
+    "build/metal/src/rtl/config_sync.sv",
+    "build/metal/src/rtl/apolda_sic.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "apolda_sic_tb",
+    "files": [
+      "build/metal/src/tb/apolda_sic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=smoke +then=hangover_flag",
+      "+test=lms",
+      "+test=clip_solve +then=hangover_reacq",
+      "+test=solve_fullscale +then=hangover_discard",
+      "+test=drops_and_pending",
+      "+test=resets",
+      "+test=frames +then=hangover_field",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=short_reset",
+      "+test=lms_toggle"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/apolda_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/apolda_sic_fast.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
