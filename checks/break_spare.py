@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Copies a spares layout with input A of the first cluster's nand2_0 moved onto a nearby logic net."""
+"""Copies a spares layout with input A of one spare NAND2 or NOR2 moved onto a nearby logic net: the first
+cluster's nand2_0, or with --used the first of those gates by name that the used list does not give."""
 
 import argparse
 import re
 import sys
 
 from floorplan_check import Netlist, Unreadable, plain, read_def, read_lef
-from spare_cells import SPARE_NAME, centre, find_spares, footprint
+from spare_cells import SPARE_NAME, centre, find_spares, footprint, read_used
 
 PIN = "A"
+TWO_INPUT = re.compile(r"^(nand2|nor2)_\d+$")
 
 
 def name_pattern(name):
@@ -69,18 +71,27 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF with spare cells")
     parser.add_argument("out", help="DEF to write")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF")
+    parser.add_argument("--used", help="used list of a metal-only change, whose spares are left alone")
     args = parser.parse_args()
     try:
+        used = read_used(args.used) if args.used else None
         masters, _ = read_lef(args.lef)
         design = read_def(args.def_file)
         netlist = Netlist(design, masters)
         clusters = find_spares(design)
         if not clusters:
             raise Unreadable("no spare cells in %s" % args.def_file)
-        first = min(clusters)
-        spare = clusters[first]["cells"].get("nand2_0")
-        if spare is None:
-            raise Unreadable("%s has no nand2_0" % first)
+        if used is None:
+            first = min(clusters)
+            spare = clusters[first]["cells"].get("nand2_0")
+            if spare is None:
+                raise Unreadable("%s has no nand2_0" % first)
+        else:
+            gates = sorted(name for entry in clusters.values() for kind, name in entry["cells"].items()
+                           if TWO_INPUT.match(kind) and name not in used)
+            if not gates:
+                raise Unreadable("every spare NAND2 and NOR2 is on the used list")
+            spare = gates[0]
         old_net = netlist.net_of.get((spare, PIN))
         if old_net is None:
             raise Unreadable("%s/%s has no net" % (spare, PIN))

@@ -9,7 +9,7 @@ import sys
 import numpy
 
 from floorplan_check import (CORE_CHAINS, PCLK_CHAIN, Netlist, Outline, Unreadable, is_flop, overlaps,
-                             path_parts, read_chains, read_def, read_lef)
+                             path_parts, plain, read_chains, read_def, read_lef)
 
 COLUMNS = 14
 GRID_ROWS = 7
@@ -43,6 +43,7 @@ UNGATED = "core_clk"
 # Timing repair also drives scan links through clock inverters (CKINVDC), which the floorplan
 # check's netlist walk does not pass, so this check walks its own way.
 REPEATER = re.compile(r"(BUF|HB|INV|CKINV)")
+USED_PIN = re.compile(r"^([A-Za-z0-9_]+)=(\S+)$")
 
 
 class Report:
@@ -74,6 +75,38 @@ def read_sites(paths):
             if size:
                 sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sites
+
+
+def read_used(path):
+    """The spares that a metal-only change took, each with its cell and its changed pins' nets."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Unreadable("used list %s: %s" % (path, error))
+    used = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = "used list %s line %d" % (path, number)
+        if len(words) < 3:
+            raise Unreadable("%s gives no PIN=NET after the cell: %s" % (where, line.strip()))
+        name = plain(words[0])
+        if name in used:
+            raise Unreadable("%s names %s again, first on line %d" % (where, name, used[name]["line"]))
+        pins = {}
+        for word in words[2:]:
+            match = USED_PIN.match(word)
+            if match is None:
+                raise Unreadable("%s: %s is not PIN=NET" % (where, word))
+            if match.group(1) in pins:
+                raise Unreadable("%s gives pin %s twice" % (where, match.group(1)))
+            pins[match.group(1)] = plain(match.group(2))
+        used[name] = {"cell": words[1], "pins": pins, "line": number}
+    if not used:
+        raise Unreadable("used list %s names no spare" % path)
+    return used
 
 
 def footprint(component, master):
@@ -269,22 +302,27 @@ def check_placement(report, spares, design, masters, outline):
     report.close("placement", "%d spares FIXED on rows, none in the notch or a macro halo" % len(spares))
 
 
-def check_ties(report, clusters, design, netlist):
+def check_ties(report, clusters, design, netlist, exempt=frozenset()):
     for cluster, entry in sorted(clusters.items()):
         cells = entry["cells"]
         members = set(cells.values())
         for polarity, kind in sorted(TIES.items()):
             net = "%s_%s" % (cluster, polarity)
-            if net not in design.nets:
-                report.fault("ties", "%s has no net %s" % (cluster, net))
-                continue
             tie = cells.get(kind)
+            # A tie cell whose output a change took leaves its net undriven, which only
+            # pins of the used list may then be on.
+            tie_used = tie is not None and any((tie, pin) in exempt for pin in netlist.outputs(tie))
+            if net not in design.nets:
+                if not tie_used:
+                    report.fault("ties", "%s has no net %s" % (cluster, net))
+                continue
             if tie is None or netlist.driver.get(net, ("", ""))[0] != tie:
-                driver = netlist.driver.get(net)
-                report.fault("ties", "%s is driven by %s, not by %s_%s"
-                             % (net, "/".join(driver) if driver else "nothing", cluster, kind))
+                if not (tie_used and all(connection in exempt for connection in design.nets[net])):
+                    driver = netlist.driver.get(net)
+                    report.fault("ties", "%s is driven by %s, not by %s_%s"
+                                 % (net, "/".join(driver) if driver else "nothing", cluster, kind))
             for component, pin in design.nets[net]:
-                if component not in members:
+                if component not in members and (component, pin) not in exempt:
                     report.fault("ties", "%s carries %s/%s, which is not a spare of %s" % (net, component, pin, cluster))
 
         for kind in GATES + list(FLOPS):
@@ -295,20 +333,26 @@ def check_ties(report, clusters, design, netlist):
             wanted = "%s_%s" % (cluster, PLAN[kind][1])
             for pin in pins:
                 net = netlist.net_of.get((name, pin))
-                if net != wanted:
+                if net != wanted and (name, pin) not in exempt:
                     report.fault("ties", "%s/%s is %s, not %s" % (name, pin, "on net %s" % net if net else "unconnected", wanted))
-    report.close("ties", "every gate input and flop D on its own cluster's tie net, %d tie nets with their own spares alone"
-                 % (2 * len(clusters)))
+    text = "every gate input and flop D on its own cluster's tie net, %d tie nets with their own spares alone" % (2 * len(clusters))
+    if exempt:
+        text += ", the %d pins of the used list aside" % len(exempt)
+    report.close("ties", text)
 
 
-def check_outputs(report, clusters, design, netlist):
+def check_outputs(report, clusters, design, netlist, exempt=frozenset()):
     open_outputs = 0
+    used_outputs = 0
     for cluster, entry in sorted(clusters.items()):
         for kind in GATES:
             name = entry["cells"].get(kind)
             if name is None:
                 continue
             for pin in netlist.outputs(name):
+                if (name, pin) in exempt:
+                    used_outputs += 1
+                    continue
                 net = netlist.net_of.get((name, pin))
                 others = [connection for connection in design.nets.get(net, []) if connection != (name, pin)]
                 if others:
@@ -316,7 +360,10 @@ def check_outputs(report, clusters, design, netlist):
                                  % (name, pin, ", ".join("/".join(other) for other in others[:4]), net))
                 else:
                     open_outputs += 1
-    report.close("outputs", "%d gate outputs open" % open_outputs)
+    text = "%d gate outputs open" % open_outputs
+    if exempt:
+        text += ", %d on the used list" % used_outputs
+    report.close("outputs", text)
 
 
 def flop_domains(clusters, netlist):
@@ -329,7 +376,7 @@ def flop_domains(clusters, netlist):
     return domains
 
 
-def check_flops(report, clusters, design, netlist, chains, traced, domains):
+def check_flops(report, clusters, design, netlist, chains, traced, domains, exempt=frozenset()):
     in_chain = {}
     for chain, entries in chains.items():
         for position, name, parity in entries:
@@ -342,12 +389,12 @@ def check_flops(report, clusters, design, netlist, chains, traced, domains):
                 continue
             se = netlist.net_of.get((name, "SE"))
             driver, inversions = back(netlist, se) if se else (None, 0)
-            if driver != ("PIN", "scan_en") or inversions % 2:
+            if (driver != ("PIN", "scan_en") or inversions % 2) and (name, "SE") not in exempt:
                 report.fault("flops", "%s/SE is on %s, not on scan_en" % (name, se or "no net"))
 
             gate, root = domains[name]
             label = domain_label(gate, root)
-            if label is None:
+            if label is None and (name, "CLK") not in exempt:
                 net = netlist.net_of.get((name, "CLK"))
                 report.fault("clocks", "%s/CLK (%s) reaches neither core_clk nor pclk" % (name, net or "unconnected"))
             elif label == UNGATED:
@@ -370,6 +417,8 @@ def check_flops(report, clusters, design, netlist, chains, traced, domains):
                 elif traced[name] != (chain, position):
                     report.fault("chains", "%s is at chain %d position %d in the chain file, traced at chain %d position %d"
                                  % ((name, chain, position) + traced[name]))
+        if (entry["cells"].get("flop_core"), "CLK") in exempt:
+            continue
         if not ungated:
             flops = ", ".join("%s on %s" % (kind, domain_label(*domains[entry["cells"][kind]]) or "no clock")
                               for kind in FLOPS if kind in entry["cells"])
@@ -411,6 +460,61 @@ def check_reference(report, spares, design, reference):
 
 def place(component):
     return "(%.3f, %.3f)" % (component["x"], component["y"]) if component["x"] is not None else "no place"
+
+
+def pin_nets(design, names):
+    pins = {name: {} for name in names}
+    for net, connections in design.nets.items():
+        for component, pin in connections:
+            if component in pins:
+                pins[component][pin] = net
+    return pins
+
+
+def check_used(report, spares, design, masters, reference, used):
+    """Listed pins on their listed nets, and every other pin of every spare as in the reference."""
+    ours = pin_nets(design, spares)
+    theirs = pin_nets(reference, {name for name in reference.components if SPARE_NAME.match(name)})
+    for name, entry in sorted(used.items()):
+        if not SPARE_NAME.match(name):
+            report.fault("used", "%s (line %d of the used list) is not a spare cell" % (name, entry["line"]))
+            continue
+        if name not in ours:
+            report.fault("used", "%s is on the used list but not in the layout" % name)
+            continue
+        if name not in theirs:
+            report.fault("used", "%s is on the used list but not in the reference layout" % name)
+            continue
+        master = design.components[name]["master"]
+        if master != entry["cell"]:
+            report.fault("used", "%s is a %s, the used list gives %s" % (name, master, entry["cell"]))
+        signals = {pin for pin, data in masters[master]["pins"].items() if data["use"] not in ("POWER", "GROUND")}
+        for pin, net in sorted(entry["pins"].items()):
+            now, before = ours[name].get(pin), theirs[name].get(pin)
+            if pin not in signals:
+                report.fault("used", "%s has no signal pin %s, which the used list gives" % (name, pin))
+            elif now != net:
+                report.fault("used", "%s/%s is on %s, not on %s as the used list gives" % (name, pin, now or "no net", net))
+            elif before == net:
+                report.fault("used", "%s/%s is on the used list, but was on %s in the reference as well" % (name, pin, net))
+
+    for name in sorted(spares):
+        if name not in theirs:
+            continue
+        listed = used[name]["pins"] if name in used else {}
+        for pin in sorted(set(ours[name]) | set(theirs[name])):
+            now, before = ours[name].get(pin), theirs[name].get(pin)
+            if pin in listed or now == before:
+                continue
+            if name in used:
+                report.fault("used", "%s/%s moved from %s to %s, which the used list does not give"
+                             % (name, pin, before or "no net", now or "no net"))
+            else:
+                report.fault("used", "%s is not on the used list but its %s moved from %s to %s"
+                             % (name, pin, before or "no net", now or "no net"))
+    report.close("used", "%d spares rewired as listed, %s; the other %d spares with every pin as in the reference"
+                 % (len(used), ", ".join("%s (%s)" % (name, " ".join(sorted(entry["pins"])))
+                                         for name, entry in sorted(used.items())), len(spares) - len(used)))
 
 
 def check_reach(report, centres, design, sites, bound):
@@ -540,14 +644,20 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF")
     parser.add_argument("--chains", required=True, help="chain file of the scan stitch")
-    parser.add_argument("--reference", help="placed DEF that the routed one must keep the spares of")
+    parser.add_argument("--reference", help="earlier DEF that this one must keep the spares of: the placed one, "
+                                            "or with --used the routed one before the change")
+    parser.add_argument("--used", help="spares that a metal-only change took, counted from the reference")
     parser.add_argument("--max-reach-um", type=float, default=20.0,
                         help="largest allowed distance from a row site to the nearest cluster centre")
     args = parser.parse_args()
+    if args.used and not args.reference:
+        parser.error("--used needs --reference, the layout before the change")
 
     report = Report()
     try:
         # inputs
+        used = read_used(args.used) if args.used else None
+        exempt = frozenset((name, pin) for name, entry in (used or {}).items() for pin in entry["pins"])
         masters, _ = read_lef(args.lef)
         sites = read_sites(args.lef)
         chains = read_chains(args.chains)
@@ -562,7 +672,8 @@ def main():
         reference = read_def(args.reference) if args.reference else None
         outline = Outline(design)
         netlist = Netlist(design, masters)
-        print("spare check of %s%s, chains %s" % (args.def_file, " against %s" % args.reference if reference else "", args.chains))
+        print("spare check of %s%s, chains %s%s" % (args.def_file, " against %s" % args.reference if reference else "",
+                                                    args.chains, ", used list %s" % args.used if used else ""))
 
         # what the layout holds
         clusters = find_spares(design)
@@ -585,16 +696,18 @@ def main():
             # the plan
             check_mix(report, clusters, design)
             check_placement(report, spares, design, masters, outline)
-            check_ties(report, clusters, design, netlist)
-            check_outputs(report, clusters, design, netlist)
+            check_ties(report, clusters, design, netlist, exempt)
+            check_outputs(report, clusters, design, netlist, exempt)
 
             # flops and chains
             traced = trace_chains(report, design, netlist, chains)
-            check_flops(report, clusters, design, netlist, chains, traced, domains)
+            check_flops(report, clusters, design, netlist, chains, traced, domains, exempt)
             check_chain_lengths(report, chains)
 
             if reference is not None:
                 check_reference(report, spares, design, reference)
+            if used is not None:
+                check_used(report, spares, design, masters, reference, used)
             if centres:
                 check_reach(report, centres, design, sites, args.max_reach_um)
             note_local_clocks(clusters, domains, design, masters, netlist, centres)

@@ -364,3 +364,70 @@ of the cells, and about half a point of utilization, not one).
      - The plan gives the reach in picoseconds, and says that a fault in those families that
        adds a gate needs new base layers. The integration notes repeat it.
      - none before a fix exists; the ECO of a later release times its own change at SS and FF
+
+Release 1.4 metal-only change
+-----------------------------
+
+The plan of the metal-only change had one review before the change was built, and it found M1
+to M5. No test or run in the last column has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - The planned AND takes ``pwdata[23]`` from its port straight into a spare NAND2. In
+       release 1.3 the port has no load, so the sign-off's electrical check passes it. In
+       release 1.4 the NAND2 would be its only load, and the check fails a port that meets
+       logic with no buffer or pad in between. Release 1.1 met the rule with new port buffers
+       for ``pwdata[19:16]`` and ``pstrb[2]``, and a metal-only change cannot add them.
+     - medium
+     - The only load of the port is a spare inverter or buffer (an INV on ``pwdata[23]``, an
+       INV on the buffered ``pstrb[2]`` and a NOR2 of the two). The cut is made at the
+       buffered ``pstrb[2]`` net, which the RTL reads only for the ``HANGOVER`` load, and not
+       at a net traced back from the registers' D pins, because such a net can also carry the
+       synchronous APB reset.
+     - the whole sign-off run of ``apolda_sic_metal`` (electrical check), and the testbench's
+       ``presetn`` runs after a ``GUARD`` write with bit 23 at 1
+   * - M2
+     - Release 1.3 marks every spare gate and tie cell dont_touch, and its final database
+       keeps the flag. Moving ``spare_cCC_rRR_nand2_0/A`` off its tie net disconnects a pin of
+       a dont_touch instance, which the router refuses, so the rewiring stops there.
+     - medium
+     - The stage clears dont_touch on the spares that it uses and on no others, rewires
+       them, sets the flag again, and fails if any other spare has lost it.
+     - the metal-only ECO stage (``make metal-final``), and the spare check with the used list
+       (``make metal-spare-check``)
+   * - M3
+     - The integration notes send a metal fix through the flow's ECO stage. On any negative
+       slack that stage removes the fill, repairs design and hold over the whole block and
+       places the fill again. A hold miss of -2 ps at FF on the new path would add buffers and
+       move fill, and the frozen base layers check would fail only at the end of a whole run.
+       Release 1.1's run 3 added 1,093 buffers in this way.
+     - medium
+     - The metal-only stage only times both modes at SS and FF and fails on a miss. A hold
+       miss is mended with listed spare BUF cells and timed again. The integration notes say
+       that the flow's ECO stage is not used for a metal-only change.
+     - the ECO stage's timing report, and the frozen ``base_layers`` check in the whole run
+   * - M4
+     - The bad-input copy of the spare check always moves ``spare_c00_r00_nand2_0/A``. The
+       register file's ``pclk`` registers lie around ``c00_r00`` and ``c00_r01``, so the ECO
+       is likely to take that very gate. The check would then fail on a listed spare that
+       changed, and the rule about an unlisted spare in use would not be exercised.
+     - low
+     - The bad input takes the first spare that is not on the used list, and the run confirms
+       that the failure names it.
+     - the spare check's bad-input run (``make metal-spare-check-fails``)
+   * - M5
+     - Write 0x00820064 (``HANGOVER`` 2), pulse ``core_rst_n`` alone, then write 0x00000064.
+       The register file keeps its image and sends it again, so the core ends at ``HANGOVER``
+       2. A case written from the plan's "``HANGOVER`` 4 after a reset" would expect 4.
+     - low
+     - The plan gives 4 after ``presetn``, and after ``core_rst_n`` alone the value held in the
+       image, which is sent again.
+     - testbench runs of that sequence with ``core_rst_n`` alone and with ``presetn`` alone

@@ -853,3 +853,197 @@ The filter lanes, the LMS and the forming MACs have 20 to 26 ps at 833 ps (Budge
 above), so a fault there that adds a gate needs new base layers (design review S3). A fix that
 only rewires existing cells, or adds a gate on a path with that much slack, can use the spares.
 The integration notes repeat this.
+
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 changes how a write to ``GUARD`` sets ``HANGOVER``, and it is made in metal only on
+release 1.3's routed database, whose base layers go into the next tape-out. Software written for
+release 1.0 writes ``GUARD`` as a whole word with bits 19:16 at 0. On releases 1.1 to 1.3 such a
+write sets ``HANGOVER`` to 0, and the clip flag then has no hangover, as the interface
+specification warns under ``GUARD``. Release 1.4 removes this trap by asking for one more bit
+before ``HANGOVER`` is written.
+
+The release is signed off as ``apolda_sic_metal`` (``signoff/apolda_sic_metal.toml``), with the
+grade's modes, clocks and limits, and it builds in ``build/metal``. ``make metal-final`` builds
+release 1.3 and then makes the change on its final database, ``make metal-views`` writes the
+views, and ``make metal-signoff`` runs the sign-off. Releases 1.0 to 1.3 stay buildable and
+unchanged.
+
+Function
+~~~~~~~~
+
+A write to ``GUARD`` takes ``HANGOVER`` from bits 19:16 only when ``pstrb[2]`` is 1 and bit 23
+(``HANGOVER_WRITE``) is 1. Bit 23 lies in the same byte lane as ``HANGOVER`` and reads 0. Apart
+from this bit, the register map, the settings image, the handshake, the reset image (``HANGOVER`` 4) and the core
+are as in release 1.3.
+
+.. list-table:: Writes to ``GUARD`` in release 1.4
+   :header-rows: 1
+
+   * - ``pwdata``
+     - ``pstrb``
+     - ``GUARD``
+     - ``HANGOVER``
+   * - 0x00000064
+     - 0xF
+     - 100
+     - kept
+   * - 0x00820064
+     - 0xF
+     - 100
+     - 2
+   * - 0x00020064
+     - 0xF
+     - 100
+     - kept, because bit 23 is 0
+   * - 0x00820000
+     - 0x4
+     - kept
+     - 2
+
+A kept ``HANGOVER`` is the value that the register file holds in its image. After ``presetn``
+that is 4. After ``core_rst_n`` alone the core returns to its defaults, but the register file
+keeps its image and sends it again, so the core gets the ``HANGOVER`` last written and not 4.
+For example, a write of 0x00820064, a pulse of ``core_rst_n`` alone and a write of 0x00000064
+leave ``HANGOVER`` at 2. Software for releases 1.1 to 1.3 that sets ``HANGOVER`` must add bit 23,
+and the interface specification and the integration notes say so.
+
+The RTL and testbench change is a patch in ``eco/metal/``, which ``make metal-source`` applies to
+a copy of release 1.1's patched sources, the sources that the grade uses. The specification, the
+model and the cases change with it. The testbench patch is written from the specification,
+apart from the RTL patch. The patched RTL is synthesized once
+(``make metal-synth``) as the reference netlist of the equivalence check (``files.synth`` in the
+configuration), and that netlist is not laid out.
+
+Why metal only
+~~~~~~~~~~~~~~
+
+A spare gate costs time (Reach in time above). An INVx1 adds 32.2 to 45.8 ps and a NOR2x1 34.7
+to 47.7 ps at SS, from the mean to the largest distance to a cluster, so the two in series cost
+less than 100 ps by that estimate. The new gates sit on the ``pclk`` path from ``pstrb[2]`` and
+``pwdata[23]`` to the ``HANGOVER`` image registers. ``pclk`` runs at 10 ns and the APB inputs
+arrive 4.0 ns into the period, which leaves the block 5.7 ns after the 0.3 ns of setup
+uncertainty, and 100 ps is of no consequence there. The filter lanes, the LMS and the forming
+MACs keep 20 to 26 ps of setup at 833 ps (Budgets at 833 ps above), so one spare gate there
+misses, and a fault in those families needs new base layers. That is why this change suits
+metal only where a fix in the filter lanes would not.
+
+The cut
+~~~~~~~
+
+The RTL reads ``pstrb[2]`` only for the ``HANGOVER`` load, so the change is made at the buffered
+``pstrb[2]`` net, behind the port buffer that release 1.1 added. Its loads take ``pstrb[2]`` AND
+``pwdata[23]`` instead, which is the patched RTL's condition. The stage finds that net and the
+four ``HANGOVER`` image registers by query, and it fails unless the net reaches only their load
+logic. ``make metal-query`` runs the query alone on release 1.3's layout. ``make
+metal-query-fails`` runs it on release 1.0's layout, where ``pstrb[2]`` is unread and meets no
+buffer, and expects it to fail.
+
+We do not cut a net traced back from the registers' D pins. After synthesis such a net can
+also carry the synchronous APB reset (for example the select of a mux that loads the reset value
+as well as the written one), and ANDing it with ``pwdata[23]`` would stop ``presetn`` from
+restoring ``HANGOVER`` 4.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The sign-off's electrical check wants every port to meet a buffer, inverter or pad before any
+logic. In release 1.3 ``pwdata[23]`` has no load, so the check passes it. Release 1.1 met the
+rule for ``pwdata[19:16]`` and ``pstrb[2]`` with new port buffers, which a metal-only change
+cannot add. The only load of ``pwdata[23]`` is therefore a spare inverter or buffer, and the AND
+is made of three spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - master
+     - inputs
+     - output net
+   * - inverter on ``pwdata[23]``
+     - INVx1
+     - ``pwdata[23]``
+     - ``metal_pwdata23_n``
+   * - inverter on the strobe
+     - INVx1
+     - buffered ``pstrb[2]``
+     - ``metal_pstrb2_n``
+   * - NOR2 of the two
+     - NOR2x1
+     - ``metal_pwdata23_n``, ``metal_pstrb2_n``
+     - ``metal_hangover_write``, which takes over the loads of the buffered ``pstrb[2]`` net
+
+The buffered ``pstrb[2]`` net then drives the strobe inverter alone. The cells come from the
+cluster nearest to the centre of the four registers, or from the next cluster if that one is
+short. A spare is free while each of its inputs sits on its cluster's tie net and its output is
+open. Should the new path miss hold, the miss is mended with spare BUFx2 cells named in
+``METAL_HOLD_BUFFERS``, which go in series ahead of the ``pwdata[23]`` inverter, and the stage is
+timed again. The stage writes the spares that it used, with their new connections, to
+``build/metal/flow/used_spares.txt``. ``pwdata[23]`` leaves the configuration's list of unread
+inputs. The change needs no flop, so the clock trees and their sinks stay as in release 1.3, and
+so do the scan chains.
+
+The stage
+~~~~~~~~~
+
+The metal-only stage (``flow/metal_eco.tcl``) starts from release 1.3's final database. Release
+1.3 marks every spare gate and tie cell dont_touch, and the router will not disconnect a pin of a
+dont_touch instance. The stage therefore clears the flag on the spares that it uses, rewires
+them and sets the flag again, and it fails if any other spare has lost it. It moves the used
+inputs off their tie nets, connects the outputs, destroys the wires of the touched nets and
+routes them incrementally (``global_route -start_incremental`` and ``-end_incremental``,
+then ``detailed_route``). It then extracts, times both modes at SS and FF and fails on any miss.
+The release's final stage and the GDS merge follow as they are. No cell is added, removed, moved
+or resized.
+
+The flow's own ECO stage is not used. On any negative slack it removes the fill, repairs the
+whole block with new buffers and places the fill again, which the frozen base layers forbid.
+
+The locked limits freeze the ports, the base layers (the same cells in the same places, fill
+included), the pins, the pin order, the outline and the M9 straps against release 1.3's final
+DEF. The LEF is therefore release 1.3's, which is release 1.2's.
+
+Checks
+~~~~~~
+
+The spare check takes the list of used spares (``make metal-spare-check``). It confirms that
+those spares and no others changed, only in the listed connections, and that every other spare
+is as in release 1.3. ``make metal-spare-check-fails`` gives it two bad inputs. One is release
+1.3's layout under release 1.4's list. The other is a copy of release 1.4's layout in which one
+more spare is used, picked from those off the list, and the run confirms that the failure names
+that spare.
+
+The ECO report gives the cells and nets changed and the metal and via layers that differ from
+release 1.3, because each of those layers is a mask to be made again. DRC draws are added until
+the windows that hold the changed wires have been judged.
+
+Targets
+~~~~~~~
+
+Every target of the grade holds as in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - setup and hold, ``func`` and ``shift``, SS and FF
+     - no negative slack
+   * - clock insertion
+     - at most 350 ps
+   * - clock skew
+     - at most 80 ps
+   * - each regional gate against its planned latency
+     - within 25 ps
+   * - each gate enable against its gate's arrival
+     - setup and hold met
+   * - port registers against the mean arrival at the registers
+     - within 41.6 ps
+   * - SLVT share of the cells
+     - at most 25%
+   * - IR drop
+     - at most 2%
+
+No run of release 1.4 exists yet. The measured figures, with the runs that made them, will be
+recorded in the closure record of the metal-only change (``runs/metal_closure.rst``).
