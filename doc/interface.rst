@@ -13,18 +13,26 @@ bit-exact model (``model/apolda_model.py``) and for the testbench. The block is 
 with ``TAPS`` taps, where ``TAPS`` is 12, 16 or 20 and ``G = TAPS/4`` is the number of
 tap groups. The built value is reported in the ``ID`` register.
 
-This page describes release 1.1, which adds the ``HANGOVER`` field (bits 19:16 of
-``GUARD``) to set the length of the clip flag's hangover. In release 1.0 bits 19:16 of
-``GUARD`` read 0 and writes to them are ignored, and the hangover is fixed at four
-beats. Release 1.1 behaves as release 1.0 while ``HANGOVER`` stays at its reset value
-of 4 (section Clip flag gives the exact condition). Software written for release 1.0
-may need a change, because a whole-word write of ``GUARD`` also writes ``HANGOVER``
-(section Registers). Everything else on this page holds for both releases.
+This page describes release 1.4. Release 1.1 added the ``HANGOVER`` field (bits 19:16
+of ``GUARD``), which sets the length of the clip flag's hangover. In release 1.0 bits
+19:16 of ``GUARD`` read 0 and writes to them are ignored, and the hangover is fixed at
+four beats. Every later release behaves as release 1.0 while ``HANGOVER`` stays at its
+reset value of 4 (section Clip flag gives the exact condition).
+
+Releases 1.1 to 1.3 take ``HANGOVER`` from every write of ``GUARD`` with ``pstrb[2]`` at 1.
+Software written for release 1.0 writes ``GUARD`` as a whole word with bits 19:16 at 0,
+and on those releases it sets ``HANGOVER`` to 0. Release 1.4 takes ``HANGOVER`` only when
+bit 23 (``HANGOVER_WRITE``) of the write is 1 as well, so software written for release 1.0
+runs on it unchanged. Software written for releases 1.1 to 1.3 that sets ``HANGOVER`` must
+add bit 23 (section Registers). Everything else on this page holds for every release.
 
 The speed grade of release 1.1 (``apolda_sic_fast``, release 1.2) runs ``core_clk`` at
-1.2 GHz and behaves as release 1.1 cycle for cycle. Every figure on this page that is counted
-in ``core_clk`` cycles (latency, beat spacing, ``SOLVE_CYCLES``) holds for it unchanged, so
-the sample rate is 300 MS/s. Figures in ``pclk`` cycles are unchanged.
+1.2 GHz and behaves as release 1.1 cycle for cycle. Release 1.3 (``apolda_sic_spares``) is
+the speed grade laid out again with spare cells and behaves as release 1.2. Release 1.4
+(``apolda_sic_metal``) is release 1.3 with the new write rule of ``HANGOVER``, made in the
+metal layers alone, and also runs at 1.2 GHz. Every figure on this page that is counted in
+``core_clk`` cycles (latency, beat spacing, ``SOLVE_CYCLES``) holds for these releases
+unchanged, so their sample rate is 300 MS/s. Figures in ``pclk`` cycles are unchanged.
 
 Ports
 -----
@@ -44,7 +52,8 @@ use ``pclk``.
      - in
      - 1
      -
-     - core clock, 1.0625 GHz (1.2 GHz in the speed grade ``apolda_sic_fast``)
+     - core clock, 1.0625 GHz (1.2 GHz in the speed grade ``apolda_sic_fast`` and in
+       releases 1.3 and 1.4)
    * - ``core_rst_n``
      - in
      - 1
@@ -361,10 +370,11 @@ byte addresses, words are 32 bits, and ``paddr[1:0]`` is ignored. Writes honour
    * - 0x004
      - ``GUARD``
      - RW
-     - 10:0 ``GUARD``, 19:16 ``HANGOVER``
+     - 10:0 ``GUARD``, 19:16 ``HANGOVER``, 23 ``HANGOVER_WRITE`` (write only, reads 0)
      - 0x40010
-     - clip guard in LSBs of the 12-bit sample, and clip flag hangover in beats (0 to
-       15). ``HANGOVER`` is written by byte lane 2 (``pstrb[2]``) alone.
+     - Clip guard in LSBs of the 12-bit sample, and clip flag hangover in beats (0 to
+       15). A write takes ``HANGOVER`` only with ``pstrb[2]`` and ``HANGOVER_WRITE``
+       both at 1.
    * - 0x008
      - ``STEP``
      - RW
@@ -412,14 +422,85 @@ An access to any other offset, and a write to a read-only register, completes wi
 
 .. warning::
 
-   A write to ``GUARD`` with ``pstrb[2]`` at 1 writes ``HANGOVER`` as well. Software
-   written for release 1.0 that writes ``GUARD`` as a whole word, with bits 19:16 at 0,
-   therefore sets ``HANGOVER`` to 0 in release 1.1, and the flag then covers only the
-   samples near full scale. Such software must either write ``GUARD`` with ``pstrb[2]``
-   at 0, or put the ``HANGOVER`` it wants into bits 19:16, for example by reading
-   ``GUARD`` and writing it back with bits 10:0 changed. A whole-word write of
-   0x00000064 gives ``GUARD`` 100 with ``HANGOVER`` 0, and 0x00040064 gives ``GUARD``
-   100 with the release 1.0 hangover of 4.
+   In releases 1.1 to 1.3 a write to ``GUARD`` with ``pstrb[2]`` at 1 writes ``HANGOVER``
+   from bits 19:16, whatever bit 23 holds. Software written for release 1.0 that writes
+   ``GUARD`` as a whole word, with bits 19:16 at 0, therefore sets ``HANGOVER`` to 0 on
+   those releases, and the flag then covers only the samples near full scale. Release 1.4
+   writes ``HANGOVER`` only when bit 23 (``HANGOVER_WRITE``) is 1 as well, so such a write
+   leaves it as it was. A whole-word write of 0x00000064 gives ``GUARD`` 100 and leaves
+   ``HANGOVER`` as it was (4 after ``presetn``), and 0x00820064 gives ``GUARD`` 100 and
+   ``HANGOVER`` 2.
+
+   Software written for releases 1.1 to 1.3 that sets ``HANGOVER`` must add bit 23 to the
+   write, or release 1.4 changes ``GUARD`` alone. Bit 23 is ignored by releases 1.0 to 1.3,
+   so a write with it set gives the same result on every release from 1.1 on.
+
+The table gives the outcome of writes to ``GUARD`` in release 1.4, starting from its
+reset value (``GUARD`` 16 and ``HANGOVER`` 4). The last column is the ``HANGOVER`` that
+releases 1.1 to 1.3 hold after the same write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - ``pstrb``
+     - ``pwdata``
+     - ``GUARD``
+     - ``HANGOVER``
+     - read back
+     - ``HANGOVER`` in 1.1 to 1.3
+   * - whole word, release 1.0 software
+     - 0xF
+     - 0x00000064
+     - 100
+     - 4, kept
+     - 0x00040064
+     - 0
+   * - whole word, bit 23 at 0
+     - 0xF
+     - 0x00020064
+     - 100
+     - 4, kept
+     - 0x00040064
+     - 2
+   * - whole word, bit 23 at 1
+     - 0xF
+     - 0x00820064
+     - 100
+     - 2
+     - 0x00020064
+     - 2
+   * - lane 2 alone, bit 23 at 0
+     - 0x4
+     - 0x00020064
+     - 16, kept
+     - 4, kept
+     - 0x00040010
+     - 2
+   * - lane 2 alone, bit 23 at 1
+     - 0x4
+     - 0x00820064
+     - 16, kept
+     - 2
+     - 0x00020010
+     - 2
+   * - ``pstrb[2]`` at 0, bit 23 at 0
+     - 0xB
+     - 0x00020064
+     - 100
+     - 4, kept
+     - 0x00040064
+     - 4
+   * - ``pstrb[2]`` at 0, bit 23 at 1
+     - 0xB
+     - 0x00820064
+     - 100
+     - 4, kept
+     - 0x00040064
+     - 4
+
+A write that leaves both fields as they were still completes without ``pslverr`` and
+sends the image to the core.
 
 Settings reach the core through a handshake. The register file holds the image of
 ``CTRL``, ``GUARD`` (with ``HANGOVER``), ``STEP`` and ``SWEEPS``. After a write the
@@ -487,6 +568,13 @@ A transfer in flight when either reset is asserted is lost, and the image sent a
 end of the reset replaces it. A ``SOLVE`` in flight is lost. So every reset of one
 domain alone ends in one state, whatever writes came before.
 
+``HANGOVER`` is therefore 4 after ``presetn``. After ``core_rst_n`` alone the core holds 4
+only until the image arrives, and then takes again the value held in the register
+file's image. For example, a write of 0x00820064 (``HANGOVER`` 2), a pulse of
+``core_rst_n`` alone and then a write of 0x00000064 leave the core at ``HANGOVER`` 2 in
+release 1.4. The same sequence with ``presetn`` alone in place of ``core_rst_n`` leaves it
+at 4.
+
 Where requests meet
 -------------------
 
@@ -538,7 +626,8 @@ Hangover changes
 The core takes ``HANGOVER`` per beat, together with ``GUARD`` and at the times given in
 section Registers. A change never reaches back to beats already accepted. ``f`` and
 ``a`` carry over from the last beat judged with the old value, and the flags of rows
-already written to a snapshot set stay as they are.
+already written to a snapshot set stay as they are. A write of ``HANGOVER`` below is one
+that sets it, so in release 1.4 it has ``HANGOVER_WRITE`` at 1.
 
 The examples below start from a beat near full scale at ``n = 100`` and none after it,
 with ``REACQ_EN`` at 1.
@@ -607,8 +696,12 @@ with ``REACQ_EN`` at 1.
    * - write to ``GUARD`` with ``pstrb[2]`` at 0
      - ``HANGOVER`` keeps its value and bits 23:16 of ``pwdata`` are ignored. The image
        is still sent, so the core keeps the same ``HANGOVER``.
+   * - write to ``GUARD`` with ``pstrb[2]`` at 1 and ``HANGOVER_WRITE`` at 0
+     - In release 1.4 ``HANGOVER`` keeps its value, as with ``pstrb[2]`` at 0, and the
+       image is still sent. Releases 1.1 to 1.3 take bits 19:16.
    * - write to ``GUARD`` with only ``pstrb[2]`` at 1
-     - Only ``HANGOVER`` changes, ``GUARD`` keeps bits 10:0.
+     - Only ``HANGOVER`` changes, and in release 1.4 only when ``HANGOVER_WRITE`` is 1.
+       ``GUARD`` keeps bits 10:0.
    * - write in the first ``pclk`` cycle after ``core_rst_n`` alone ends
      - It fails with ``pslverr`` and changes nothing when its setup cycle comes before
        the second ``pclk`` edge after ``core_rst_n`` rises, and completes normally when
@@ -617,6 +710,7 @@ with ``REACQ_EN`` at 1.
        judged with ``HANGOVER`` 4 from ``f = 0`` and ``a = 15``.
    * - write in the first ``pclk`` cycle after ``presetn`` alone ends
      - It completes normally. The core first takes the reset image (``HANGOVER`` 4) and
-       then the written value, in the next transfer. The core's flag and ``a`` carry on
+       then the written value, in the next transfer. In release 1.4 a write with
+       ``HANGOVER_WRITE`` at 0 leaves ``HANGOVER`` at 4. The core's flag and ``a`` carry on
        through the reset, and beats accepted in between are judged with whichever value
        the core holds.

@@ -6,7 +6,7 @@ TAP_COUNTS = (12, 16, 20)
 ROWS = 512
 MAX_FLAGGED_ROWS = 64
 FRAME_CYCLES = 4
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "1.4")
 FIXED_HANGOVER = 4
 AGE_LIMIT = 15
 
@@ -45,10 +45,15 @@ SETTINGS = (CTRL, GUARD, STEP, SWEEPS)
 
 GUARD_BITS = 0x7FF
 HANGOVER_SHIFT = 16
+HANGOVER_BITS = 0xF << HANGOVER_SHIFT
+
+# From release 1.4 a write takes HANGOVER only with this bit set, and it reads 0
+HANGOVER_WRITE = 1 << 23
 
 RESET_IMAGES = {
     "1.0": {CTRL: REACQ_EN, GUARD: 16, STEP: 14, SWEEPS: 8},
     "1.1": {CTRL: REACQ_EN, GUARD: 16 | FIXED_HANGOVER << HANGOVER_SHIFT, STEP: 14, SWEEPS: 8},
+    "1.4": {CTRL: REACQ_EN, GUARD: 16 | FIXED_HANGOVER << HANGOVER_SHIFT, STEP: 14, SWEEPS: 8},
 }
 
 
@@ -249,7 +254,7 @@ def register_bits(offset, release):
     if offset == CTRL:
         return LMS_EN | REACQ_EN
     if offset == GUARD:
-        return GUARD_BITS | (0xF << HANGOVER_SHIFT if release == "1.1" else 0)
+        return GUARD_BITS | (HANGOVER_BITS if release != "1.0" else 0)
     if offset == STEP:
         return 0x1F
     return 0xF
@@ -260,7 +265,14 @@ def store_register(offset, data, old=0, strobe=0xF, release="1.0"):
     if offset == SWEEPS:
         return clamp_sweeps(data) if strobe & 1 else old
     written = register_bits(offset, release) & lane_mask(strobe)
+    if offset == GUARD and release == "1.4" and not data & HANGOVER_WRITE:
+        written &= ~HANGOVER_BITS
     return (old & ~written) | (data & written)
+
+
+def hangover_word(value, release):
+    """GUARD bits that set HANGOVER to value in a write with pstrb[2] at 1."""
+    return value << HANGOVER_SHIFT | (HANGOVER_WRITE if release == "1.4" else 0)
 
 
 class ApoldaModel:

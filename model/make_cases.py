@@ -89,6 +89,10 @@ class Case:
         else:
             self._command(encode(WRITE_STROBE, data, flag=error, address=address, strobe=strobe))
 
+    def guard_word(self, guard, hangover):
+        """A GUARD word that sets both fields in a whole-word write."""
+        return guard | model.hangover_word(hangover, self.release)
+
     def read(self, address):
         data, error = self.model.read(address)
         self._command(encode(READ, data, flag=error, address=address))
@@ -639,7 +643,7 @@ def quiet_flags(case, channel, count, source=qam):
 
 
 def set_hangover(case, value):
-    case.write(GUARD, value << model.HANGOVER_SHIFT, strobe=0x4)
+    case.write(GUARD, model.hangover_word(value, case.release), strobe=0x4)
     case.settle()
 
 
@@ -668,7 +672,7 @@ def hangover_flag(taps, release="1.1"):
             expect(case, quiet_flags(case, channel, 18) == held(value, 18), f"hold of {value}")
 
     case.note("whole-word write, GUARD 40 and HANGOVER 2")
-    case.write(GUARD, 0x00020028)
+    case.write(GUARD, case.guard_word(40, 2))
     case.settle()
     case.read(GUARD)
     for level in (2007, 2006, -2008, -2007):
@@ -722,7 +726,7 @@ def hangover_flag(taps, release="1.1"):
     case.note("GUARD 100 and HANGOVER 2 in one write while the flag is held")
     clipped(case, channel, 1)
     traffic(case, channel, 3)
-    case.write(GUARD, 0x00020064)
+    case.write(GUARD, case.guard_word(100, 2))
     case.settle()
     expect(case, quiet_flags(case, channel, 2) == held(0, 2), "hold ended by 2")
     guard_band(case, channel)
@@ -732,7 +736,7 @@ def hangover_flag(taps, release="1.1"):
     clipped(case, channel, 1)
     traffic(case, channel, 1)
     case.write(CTRL, LMS_EN | SOLVE)
-    case.write(GUARD, 0x000A0010)
+    case.write(GUARD, case.guard_word(16, 10))
     case.settle()
     expect(case, quiet_flags(case, channel, 12) == held(9, 12), "hold raised to 10")
     expect(case, case.rows() == 3 and not case.model.rows[0][2], "fill starts after the hold")
@@ -744,7 +748,7 @@ def hangover_flag(taps, release="1.1"):
     traffic(case, channel, 3)
     case.rx_only(channel.receive())
     case.apb_reset()
-    case.write(GUARD, 6 << model.HANGOVER_SHIFT, strobe=0x4)
+    case.write(GUARD, model.hangover_word(6, case.release), strobe=0x4)
     case.read(GUARD)
     case.settle()
     expect(case, quiet_flags(case, channel, 6) == held(3, 6), "hold carried through the APB reset")
@@ -776,7 +780,7 @@ def hangover_reacq(taps, release="1.1"):
     case.write(CTRL, LMS_EN | REACQ_EN)
     case.write(STEP, 13)
     case.write(SWEEPS, 2)
-    case.write(GUARD, 0x000F0010)
+    case.write(GUARD, case.guard_word(16, 15))
     case.settle()
     traffic(case, channel, 150)
 
@@ -872,7 +876,7 @@ def hangover_reacq(taps, release="1.1"):
     case.note("pending request fills set A, SOLVE sent with GUARD 40 and HANGOVER 1")
     traffic(case, channel, 40)
     case.write(CTRL, LMS_EN | REACQ_EN | SOLVE)
-    case.write(GUARD, 0x00010028)
+    case.write(GUARD, case.guard_word(40, 1))
     case.settle()
     expect(case, case.model.pending, "SOLVE during the fill sets the pending flag")
     case.check_status()
@@ -920,7 +924,7 @@ def hangover_discard(taps, release="1.1"):
 
     case.note("REACQ_EN on and HANGOVER 10 in a whole-word write, the closing beat ends the burst")
     case.write(CTRL, LMS_EN | REACQ_EN)
-    case.write(GUARD, 0x000A0010)
+    case.write(GUARD, case.guard_word(16, 10))
     case.settle()
     expect(case, quiet_flags(case, channel, 1) == [False], "closing beat unflagged")
     expect(case, case.model.state == "refill" and case.model.pending, "set A discarded with a request")
@@ -942,12 +946,121 @@ def hangover_discard(taps, release="1.1"):
     return case
 
 
+# Release 1.4 cases
+
+# Writes of GUARD from GUARD 16 and HANGOVER 4: pstrb, pwdata, then GUARD and HANGOVER after it
+WRITE_OUTCOMES = (
+    (0xF, 0x00000064, 100, 4),
+    (0xF, 0x00020064, 100, 4),
+    (0xF, 0x00820064, 100, 2),
+    (0x4, 0x00020064, 16, 4),
+    (0x4, 0x00820064, 16, 2),
+    (0xB, 0x00020064, 100, 4),
+    (0xB, 0x00820064, 100, 4),
+)
+
+
+def hold_of(case, channel, hangover, text):
+    clipped(case, channel, 1)
+    expect(case, quiet_flags(case, channel, hangover + 2) == held(hangover, hangover + 2), text)
+
+
+def hangover_write(taps, release="1.4"):
+    case = Case("hangover_write", taps, release=release, seed=1404)
+    channel = Channel(case.rng, taps)
+    case.settle()
+
+    case.note("reset values, LMS on, no reacquisition")
+    case.read(GUARD)
+    case.write(CTRL, LMS_EN)
+    case.write(STEP, 12)
+    case.settle()
+    traffic(case, channel, 100)
+    hold_of(case, channel, 4, "HANGOVER 4 from reset")
+
+    case.note("write outcomes, each from GUARD 16 and HANGOVER 4")
+    for strobe, data, guard, hangover in WRITE_OUTCOMES:
+        case.write(GUARD, case.guard_word(16, 4))
+        case.write(GUARD, data, strobe=strobe)
+        expect(case, case.read(GUARD) == guard | hangover << model.HANGOVER_SHIFT,
+               f"GUARD after {data:08x} with pstrb {strobe:x}")
+        case.settle()
+        guard_band(case, channel)
+        traffic(case, channel, 6)
+        hold_of(case, channel, hangover, f"HANGOVER {hangover} after {data:08x} with pstrb {strobe:x}")
+
+    case.note("HANGOVER 2, core reset alone, then GUARD 100 written as a whole word")
+    case.write(GUARD, case.guard_word(16, 0))
+    case.write(GUARD, 0x00820064)
+    case.settle()
+    hold_of(case, channel, 2, "HANGOVER 2 before the core reset")
+    case.idle(model.DRAIN_CYCLES)
+    case.core_reset()
+    case.read(GUARD)
+    case.settle()
+    hold_of(case, channel, 2, "HANGOVER 2 sent again after the core reset")
+    case.write(GUARD, 0x00000064)
+    case.settle()
+    case.read(GUARD)
+    hold_of(case, channel, 2, "HANGOVER 2 kept by a write of 00000064")
+
+    case.note("HANGOVER 2, APB reset alone, HANGOVER back to 4")
+    case.write(GUARD, 0x00820064)
+    case.settle()
+    traffic(case, channel, 20)
+    case.apb_reset()
+    expect(case, case.read(GUARD) == 0x00040010, "GUARD after the APB reset")
+    case.write(CTRL, LMS_EN)
+    case.write(STEP, 12)
+    case.settle()
+    hold_of(case, channel, 4, "HANGOVER 4 after the APB reset")
+
+    case.note("HANGOVER 2, APB reset alone, GUARD 100 written as a whole word in the first cycle after")
+    case.write(GUARD, 0x00820064)
+    case.settle()
+    hold_of(case, channel, 2, "HANGOVER 2 before the APB reset")
+    case.apb_reset()
+    case.write(GUARD, 0x00000064)
+    expect(case, case.read(GUARD) == 0x00040064, "GUARD after the write of 00000064")
+    case.write(CTRL, LMS_EN)
+    case.write(STEP, 12)
+    case.settle()
+    hold_of(case, channel, 4, "HANGOVER 4 kept by a write of 00000064")
+
+    case.note("lane 2 written in the first cycle after an APB reset, bit 23 at 0 and at 1")
+    for data, hangover in ((0x00090000, 4), (0x00890000, 9)):
+        case.apb_reset()
+        case.write(GUARD, data, strobe=0x4)
+        case.read(GUARD)
+        case.write(CTRL, LMS_EN)
+        case.write(STEP, 12)
+        case.settle()
+        hold_of(case, channel, hangover, f"HANGOVER {hangover} after {data:08x} in lane 2")
+
+    case.note("flag held at 9 through an APB reset, a whole-word write of GUARD 16 in the first cycle after")
+    clipped(case, channel, 1)
+    traffic(case, channel, 3)
+    case.apb_reset()
+    case.write(GUARD, 0x00000010)
+    case.settle()
+    expect(case, quiet_flags(case, channel, 3) == held(1, 3), "hold carried through the APB reset at 4")
+    traffic(case, channel, 40)
+
+    case.finish()
+    return case
+
+
 CASES = (smoke, lms, clip_solve, solve_fullscale, drops_and_pending, resets)
 HANGOVER_CASES = (hangover_flag, hangover_reacq, hangover_discard)
+METAL_CASES = (hangover_write,)
 
 
 def build(taps, release="1.0"):
-    makers = CASES + (HANGOVER_CASES if release == "1.1" else ())
+    makers = CASES
+    if release != "1.0":
+        makers += HANGOVER_CASES
+    if release == "1.4":
+        makers += METAL_CASES
     return [make(taps, release) for make in makers]
 
 

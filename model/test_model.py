@@ -15,9 +15,11 @@ from apolda_model import (CTRL, GUARD, STEP, SWEEPS, STATUS, COUNTS, SOLVE_CYCLE
 
 ALL_TAPS = model.TAP_COUNTS
 CASE_FOLDER = os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
-CASE_FOLDERS = {"1.0": CASE_FOLDER, "1.1": os.path.join(CASE_FOLDER, "hangover")}
+CASE_FOLDERS = {"1.0": CASE_FOLDER, "1.1": os.path.join(CASE_FOLDER, "hangover"),
+                "1.4": os.path.join(CASE_FOLDER, "metal")}
 RELEASE_1_0_CASES = ["smoke", "lms", "clip_solve", "solve_fullscale", "drops_and_pending", "resets"]
 HANGOVER_CASES = ["hangover_flag", "hangover_reacq", "hangover_discard"]
+METAL_CASES = ["hangover_write"]
 
 
 def settled(taps=16, release="1.1", **registers):
@@ -114,7 +116,7 @@ def test_port_words():
 
 # Registers
 
-@pytest.mark.parametrize("release, guard", [("1.0", 16), ("1.1", 0x40010)])
+@pytest.mark.parametrize("release, guard", [("1.0", 16), ("1.1", 0x40010), ("1.4", 0x40010)])
 def test_reset_values(release, guard):
     core = ApoldaModel(16, release)
     assert [core.read(a)[0] for a in (CTRL, GUARD, STEP, SWEEPS, COUNTS, SOLVE_CYCLES, ID)] == \
@@ -125,7 +127,7 @@ def test_reset_values(release, guard):
     assert core.read(STATUS) == (0, 0)
 
 
-@pytest.mark.parametrize("release, guard", [("1.0", 5), ("1.1", 0xF0005)])
+@pytest.mark.parametrize("release, guard", [("1.0", 5), ("1.1", 0xF0005), ("1.4", 0xF0005)])
 def test_write_masks_and_clamps(release, guard):
     core = settled(release=release)
     for value, stored in ((0, 1), (1, 1), (12, 12), (13, 12), (15, 12)):
@@ -641,11 +643,11 @@ def test_hangover_4_is_release_1_0(taps):
         transmit = make_cases.qam(rng)
         words = [beat(core, transmit, receive) for core in cores]
         channel.accept(transmit)
-        assert words[0] == words[1], index
+        assert len(set(words)) == 1, index
         outputs.append(words[0])
-    assert cores[0].solves == cores[1].solves >= 3
-    assert cores[0].taps == cores[1].taps
-    assert [core.read(GUARD)[0] for core in cores] == [0x064, 0x40064]
+    assert cores[0].solves >= 3
+    assert all(core.solves == cores[0].solves and core.taps == cores[0].taps for core in cores)
+    assert [core.read(GUARD)[0] for core in cores] == [0x064, 0x40064, 0x40064]
     raws = [model.clip_raw(receive, 16 if index < 700 else 32 if index < 2100 else 100)
             for index, receive in enumerate(receives)]
     assert [unpack_output(word)[0] for word in outputs] == window_flags(raws, 4)
@@ -917,13 +919,128 @@ def test_apb_reset_keeps_the_hold():
     assert flags_of(core, [(0, 0)] * 5) == [1, 1, 1, 0, 0]
 
 
+# Release 1.4: a write takes HANGOVER only with pstrb[2] and bit 23 at 1
+
+def hangover_hold(core):
+    """Beats flagged after one clip, so the HANGOVER that the core holds."""
+    flags = flags_of(core, [(2047, 0)] + [(0, 0)] * 17)
+    assert flags[0] == 1 and 0 in flags
+    return flags.index(0) - 1
+
+
+@pytest.mark.parametrize("strobe, data, stored", [
+    (0xF, 0x00000064, 0x00040064),
+    (0xF, 0x00020064, 0x00040064),
+    (0xF, 0x00820064, 0x00020064),
+    (0xF, 0xFF8F0064, 0x000F0064),
+    (0x4, 0x00020064, 0x00040010),
+    (0x4, 0x00820064, 0x00020010),
+    (0xB, 0x00020064, 0x00040064),
+    (0xB, 0x00820064, 0x00040064),
+    (0x3, 0x00820064, 0x00040064),
+    (0x8, 0xFFFFFFFF, 0x00040010),
+])
+def test_write_outcomes(strobe, data, stored):
+    core = settled(release="1.4")
+    assert core.write(GUARD, data, strobe) == 0
+    assert core.read(GUARD) == (stored, 0)
+    core.settle()
+    assert core.hangover() == stored >> 16
+    assert hangover_hold(core) == stored >> 16
+
+
+@pytest.mark.parametrize("data, hangover", [(0x00000064, 0), (0x00020064, 2), (0x00820064, 2)])
+def test_release_1_1_takes_hangover_from_lane_2_alone(data, hangover):
+    core = settled(release="1.1")
+    core.write(GUARD, data)
+    assert core.read(GUARD)[0] == 0x64 | hangover << 16
+    core.settle()
+    assert hangover_hold(core) == hangover
+
+
+def test_hangover_word_by_release():
+    assert [model.hangover_word(2, release) for release in model.RELEASES] == [0x20000, 0x20000, 0x820000]
+    for release in model.RELEASES:
+        core = settled(release=release)
+        core.write(GUARD, 100 | model.hangover_word(2, release))
+        core.settle()
+        assert core.read(GUARD)[0] == (0x64 if release == "1.0" else 0x20064)
+        assert hangover_hold(core) == (4 if release == "1.0" else 2)
+
+
+def test_hangover_kept_through_core_reset_and_a_write_without_bit_23():
+    core = settled(release="1.4")
+    core.write(GUARD, 0x00820064)
+    core.settle()
+    core.core_reset()
+    assert core.hangover() == 4
+    assert core.read(GUARD)[0] == 0x00020064
+    core.settle()
+    assert hangover_hold(core) == 2
+    core.write(GUARD, 0x00000064)
+    core.settle()
+    assert core.read(GUARD)[0] == 0x00020064
+    assert hangover_hold(core) == 2
+
+
+def test_hangover_4_after_apb_reset_and_a_write_without_bit_23():
+    core = settled(release="1.4")
+    core.write(GUARD, 0x00820064)
+    core.settle()
+    assert hangover_hold(core) == 2
+    core.apb_reset()
+    assert core.read(GUARD)[0] == 0x00040010
+    core.settle()
+    assert hangover_hold(core) == 4
+    core.write(GUARD, 0x00820064)
+    core.settle()
+    core.apb_reset()
+    core.write(GUARD, 0x00000064)
+    assert core.read(GUARD)[0] == 0x00040064
+    core.settle()
+    assert hangover_hold(core) == 4
+
+
+@pytest.mark.parametrize("data, hangover", [(0x00090000, 4), (0x00890000, 9)])
+def test_lane_2_in_the_first_cycle_after_apb_reset(data, hangover):
+    core = settled(release="1.4")
+    core.write(GUARD, 0x00820064)
+    core.settle()
+    core.apb_reset()
+    core.write(GUARD, data, strobe=0x4)
+    assert core.read(GUARD)[0] == 0x10 | hangover << 16
+    core.settle()
+    assert hangover_hold(core) == hangover
+
+
+def test_release_1_4_cases_set_hangover_with_bit_23():
+    """Outside the case that tests the rule, no 1.4 case leans on bits 19:16 without bit 23."""
+    for case in make_cases.build(20, "1.4"):
+        if case.name in METAL_CASES:
+            continue
+        for line in case.lines:
+            if line.startswith("//"):
+                continue
+            word = int(line, 16)
+            opcode = word >> 60
+            strobe = 0xF if opcode == make_cases.WRITE else (word >> 44) & 0xF
+            if opcode in (make_cases.WRITE, make_cases.WRITE_STROBE) and (word >> 32) & 0xFFC == GUARD \
+                    and strobe & 0x4 and word & model.HANGOVER_BITS:
+                assert word & model.HANGOVER_WRITE, (case.name, line)
+
+
 # Generated cases
+
+def case_names(release):
+    return (RELEASE_1_0_CASES + (HANGOVER_CASES if release != "1.0" else [])
+            + (METAL_CASES if release == "1.4" else []))
+
 
 @pytest.mark.parametrize("release", model.RELEASES)
 @pytest.mark.parametrize("taps", ALL_TAPS)
 def test_cases_build_at_every_tap_count(taps, release):
     cases = make_cases.build(taps, release)
-    names = RELEASE_1_0_CASES + (HANGOVER_CASES if release == "1.1" else [])
+    names = case_names(release)
     assert [case.name for case in cases] == names
     for case in cases:
         assert case.beats < 3000
@@ -997,11 +1114,13 @@ def read_hex(path):
 @pytest.mark.parametrize("release", model.RELEASES)
 def test_committed_cases_replay(release):
     commands = sorted(glob.glob(os.path.join(CASE_FOLDERS[release], "*.cmd.hex")))
-    names = RELEASE_1_0_CASES + (HANGOVER_CASES if release == "1.1" else [])
+    names = case_names(release)
     assert sorted(os.path.basename(path)[:-len(".cmd.hex")] for path in commands) == sorted(names)
     for path in commands:
         header, lines = read_hex(path)
         _, expected = read_hex(path.replace(".cmd.hex", ".exp.hex"))
         taps = int(header.split("TAPS = ")[1].split(",")[0])
-        assert ("release 1.1" in header) == (release == "1.1")
+        assert header.endswith(", do not edit")
+        assert ("release" in header) == (release != "1.0")
+        assert (f"release {release}," in header) == (release != "1.0")
         replay(lines, expected, taps, release)

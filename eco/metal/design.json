@@ -76,7 +76,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=short_reset",
-      "+test=lms_toggle"
+      "+test=lms_toggle",
+      "+test=hangover_write",
+      "+test=hangover_write_rule"
     ]
   },
   "spec": "doc/interface.rst",
