@@ -3,22 +3,27 @@
 # signoff/pending is a listed miss: it still runs and prints, and is counted as open.
 
 CI_DIR   := build/ci
-CI_STEPS := function function-hangover function-fast mutant-proof ram-enables model cases flow equivalence early floorplan \
-            floorplan-fails fast-flow fast-equivalence fast-early fast-floorplan spares-flow spares-equivalence spares-early \
-            spares-floorplan spares-check phase-sweep-fails
+CI_STEPS := function function-metal metal-patch metal-bench-fails model cases flow equivalence early floorplan \
+            metal-query-fails floorplan-fails fast-flow fast-equivalence fast-floorplan spares-flow spares-equivalence \
+            spares-early spares-floorplan spares-check
 # Steps joined by + run one after the other, since each needs the last one's layout or shares
-# its cores; the chains run side by side. The SRAM enable checks run beside the mutant proofs,
-# on cores 12 to 14, which only the placement of the grade's chain shares.
-CI_CHAINS := function function-hangover function-fast mutant-proof ram-enables model+cases+floorplan-fails+phase-sweep-fails \
-             flow+equivalence+early+floorplan \
-             fast-flow+fast-equivalence+fast-early+fast-floorplan+spares-flow+spares-equivalence+spares-early+spares-floorplan+spares-check
+# its cores; the chains run side by side.
+# These moved to make signoff, which runs them beside the first sign-off run, because the RTL or
+# layout that they judge is released and locked and each of them took 10 to 25 minutes of CI:
+# function-hangover and function-fast (release 1.1's RTL and bench, also judged by the whole
+# sign-off runs of releases 1.1 and 1.2), fast-early (release 1.2's placement, whose routed
+# layout its whole run judges), mutant-proof and ram-enables (release 1.0's RTL), and
+# phase-sweep-fails (release 1.1's bench).
+CI_CHAINS := function metal-patch+function-metal model+cases+floorplan-fails+metal-bench-fails \
+             flow+equivalence+early+floorplan+metal-query-fails \
+             fast-flow+fast-equivalence+fast-floorplan+spares-flow+spares-equivalence+spares-early+spares-floorplan+spares-check
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@# the patched copy that function-hangover and the grade read, made once ahead of the chains
-	@$(MAKE) --no-print-directory eco-source > $(CI_DIR)/eco-source.log 2>&1 || { cat $(CI_DIR)/eco-source.log; exit 1; }
+	@# the patched copies that the grade and release 1.4 read, made once ahead of the chains
+	@$(MAKE) --no-print-directory eco-source metal-source > $(CI_DIR)/eco-source.log 2>&1 || { cat $(CI_DIR)/eco-source.log; exit 1; }
 	@for chain in $(CI_CHAINS); do \
 	    ( for step in $$(echo $$chain | tr + ' '); do \
 	        start=$$(date +%s); \
@@ -54,23 +59,6 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function
 
-# The same checks on release 1.1, the patched copy of the RTL and testbench
-ci-function-hangover:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-hangover
-
-# The same checks on the speed grade: release 1.1's RTL and testbench at 833 ps
-ci-function-fast:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/$(DESIGN)_fast.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-fast
-
-# The two mutants that the testbench cannot see, each with its bad-input run
-ci-mutant-proof:
-	$(MAKE) --no-print-directory mutant-proof mutant-proof-fails
-
-ci-ram-enables:
-	$(MAKE) --no-print-directory ram-enables ram-enables-fails MUTANT_PROOF_CPUS=12-14
-
 ci-model:
 	$(MAKE) --no-print-directory model-test
 
@@ -96,8 +84,8 @@ ci-floorplan:
 ci-floorplan-fails:
 	$(MAKE) --no-print-directory floorplan-check-fails
 
-# The speed grade: synthesis at 833 ps through placement, its equivalence with release 1.1's RTL,
-# its early run and its floorplan check against release 1.1's outline, on cores of its own
+# The speed grade: synthesis at 833 ps through placement, its equivalence with release 1.1's RTL
+# and its floorplan check against release 1.1's outline, on cores of its own
 FAST_CI_CPUS := CPUS=8-11 PLACE_CPUS=7-14
 
 ci-fast-flow:
@@ -106,9 +94,6 @@ ci-fast-flow:
 ci-fast-equivalence:
 	$(MAKE) --no-print-directory equivalence EQ_DESIGN=$(FAST_DESIGN) EQ_NETLIST=$(FAST_FLOW)/scan_stitched.v \
 	    EQ_HINTS=$(FAST_FLOW)/1_synth_stages EQ_FOLDER=equivalence_fast EQ_CPUS=8-11
-
-ci-fast-early:
-	signoff run signoff/$(DESIGN)_fast.toml --early $(FAST_FLOW)/5_detail_place.def --out $(CI_DIR)/signoff-early-fast
 
 # Release 1.1's final layout is not built here, so the outline is held to a DEF of its outline.
 ci-fast-floorplan:
@@ -137,7 +122,22 @@ ci-spares-check:
 	$(MAKE) --no-print-directory spare-check spare-check-fails SPARE_CHECK_DEF=$(SPARES_FLOW)/5_detail_place.def \
 	    SPARE_CHECK_REFERENCE= SPARE_CHECK_PLAIN_DEF=$(FAST_FLOW)/5_detail_place.def SPARE_CHECK_PLAIN_CHAINS=$(FAST_FLOW)/scan_chains.txt
 
-# The clock-phase sweep's bad input: release 1.1's bench without the line of design review G5
-# fails its frames run at 833 ps. The sweep itself runs outside CI (runs/phase_sweep.rst).
-ci-phase-sweep-fails:
-	$(MAKE) --no-print-directory phase-sweep-fails PHASE_CPUS=12
+# Release 1.4: its RTL checks, the patches applied again to a scratch copy of release 1.1's
+# patched sources, the bench's bad input (release 1.3's RTL), and the metal-only stage's query on
+# release 1.0's placed layout, where pstrb[2] is unread.
+ci-function-metal:
+	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-metal
+
+ci-metal-patch:
+	rm -rf $(CI_DIR)/metal-patch
+	mkdir -p $(CI_DIR)/metal-patch
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(CI_DIR)/metal-patch/
+	for file in $(METAL_PATCHES); do patch -d $(CI_DIR)/metal-patch -p1 --no-backup-if-mismatch --fuzz=0 < $$file || exit 1; done
+	diff -r $(CI_DIR)/metal-patch/rtl $(METAL_SRC)/rtl
+	diff -r $(CI_DIR)/metal-patch/tb $(METAL_SRC)/tb
+
+ci-metal-bench-fails:
+	$(MAKE) --no-print-directory metal-bench-fails METAL_BENCH_CPUS=12-14
+
+ci-metal-query-fails:
+	$(MAKE) --no-print-directory metal-query-fails METAL_QUERY_BAD_DB=$(FLOW)/5_detail_place.odb

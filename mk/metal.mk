@@ -82,7 +82,15 @@ $(METAL_FLOW)/final.gds: $(METAL_FLOW)/final.odb $(METAL_FLOW)/scan_chains.txt
 	$(PYTHON_EXE) flow/merge_gds.py $(METAL_FLOW)/final.def $@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    > $(METAL_LOGS)/final_gds.log 2>&1
 
-.PHONY: metal-layout metal-final metal-query metal-query-fails
+# ECO report: the cells and nets changed, and the GDS layers that differ from release 1.3
+METAL_ECO_REPORT := $(METAL_REPORTS)/metal_eco_report.txt
+$(METAL_ECO_REPORT): $(METAL_FLOW)/final.gds $(METAL_BASE)/final.gds flow/metal_masks.py
+	$(PYTHON_EXE) flow/metal_masks.py $(METAL_BASE)/final.gds $(METAL_FLOW)/final.gds $(TOP) $(METAL_REPORTS)/10_metal.txt \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyp $@.new > $(METAL_LOGS)/metal_eco_report.log 2>&1
+	mv $@.new $@
+
+.PHONY: metal-final metal-eco-report metal-query metal-query-fails
+metal-eco-report: $(METAL_ECO_REPORT)
 
 # release 1.3 first, then the change on its database
 metal-final: metal-source
@@ -128,6 +136,7 @@ metal-checks: metal-final
 	    $(SPARES_SETTINGS) FLOW=$(METAL_FLOW) VIEWS=$(METAL_VIEWS) $(METAL_KEEP) || status=1; \
 	$(MAKE) --no-print-directory metal-lef-compare metal-lef-compare-fails || status=1; \
 	$(MAKE) --no-print-directory metal-query metal-query-fails || status=1; \
+	$(MAKE) --no-print-directory metal-eco-report || status=1; \
 	exit $$status
 
 metal-lef-compare:
