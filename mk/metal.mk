@@ -70,6 +70,11 @@ $(METAL_FLOW)/scan_chains.txt: $(METAL_BASE)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The layout's cells are release 1.3's, so the reset check reads release 1.3's netlist.
+$(METAL_FLOW)/1_synth.v: $(METAL_BASE)/1_synth.v
+	@mkdir -p $(@D)
+	cp $(METAL_BASE)/1_synth.v $@
+
 METAL_FINAL_INPUTS = $(METAL_FLOW)/10_eco.odb $(METAL_FLOW)/trunk_plan.csv $(FAST_SDC_FUNC) flow/common.tcl flow/final.tcl \
                      flow/merge_gds.py flow/picture.tcl tools/tools.mk
 $(METAL_FLOW)/final.sha256: $(METAL_FLOW)/10_eco.odb $(METAL_FLOW)/trunk_plan.csv FORCE
@@ -78,7 +83,7 @@ $(METAL_FLOW)/final.sha256: $(METAL_FLOW)/10_eco.odb $(METAL_FLOW)/trunk_plan.cs
 $(METAL_FLOW)/final.odb: $(METAL_FLOW)/final.sha256
 	$(call metal_stage,final,final)
 
-$(METAL_FLOW)/final.gds: $(METAL_FLOW)/final.odb $(METAL_FLOW)/scan_chains.txt
+$(METAL_FLOW)/final.gds: $(METAL_FLOW)/final.odb $(METAL_FLOW)/scan_chains.txt $(METAL_FLOW)/1_synth.v
 	$(PYTHON_EXE) flow/merge_gds.py $(METAL_FLOW)/final.def $@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    > $(METAL_LOGS)/final_gds.log 2>&1
 
