@@ -133,7 +133,7 @@ metal-checks: metal-final
 	status=0; \
 	$(MAKE) --no-print-directory -k metal-views || status=1; \
 	$(MAKE) --no-print-directory checks $(SPARES_SETTINGS) FLOW=$(METAL_FLOW) CHECK_FLOW=$(METAL_FLOW) CHECKS_DIR=$(METAL_CHECKS) \
-	    $(METAL_KEEP) || status=1; \
+	    SIM_DESIGN=$(METAL_DESIGN) $(METAL_KEEP) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(METAL_FLOW)/final.def \
 	    FLOORPLAN_CHECK_CHAINS=$(METAL_FLOW)/scan_chains.txt FLOORPLAN_CHECK_OUTLINE=$(METAL_BASE)/final.def || status=1; \
 	$(MAKE) --no-print-directory metal-spare-check metal-spare-check-fails || status=1; \
