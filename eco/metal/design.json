@@ -71,14 +71,12 @@
       "+test=clip_solve +then=hangover_reacq",
       "+test=solve_fullscale +then=hangover_discard",
       "+test=drops_and_pending",
-      "+test=resets",
+      "+test=resets +then=hangover_write",
       "+test=frames +then=hangover_field",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=short_reset",
-      "+test=lms_toggle",
-      "+test=hangover_write",
-      "+test=hangover_write_rule"
+      "+test=short_reset +then=hangover_write_rule",
+      "+test=lms_toggle"
     ]
   },
   "spec": "doc/interface.rst",
