@@ -369,7 +369,8 @@ Release 1.4 metal-only change
 -----------------------------
 
 The plan of the metal-only change had one review before the change was built, and it found M1
-to M5. No test or run in the last column has been made yet.
+to M5. Every test and run in the last column has been made, and each passed (metal closure
+record).
 
 .. list-table::
    :header-rows: 1

@@ -998,11 +998,11 @@ come off their tie net (``spare_cCC_rRR_lo`` or ``_hi``) and go to the logic, an
 output is wired to its load. Spare flops are already on a clock tree and in a scan chain, with D
 tied low. A fix rewires D and QN and leaves CLK, SE and the chain link as they are, so the tree
 stays balanced and the flop stays scan-tested. A fix that needs a flop on a clock that the
-cluster does not offer takes one from a neighbouring cluster, or needs new base layers. The
-routed database goes through the flow's ECO stage, which times both modes at SS and FF. The
-spare check as it stands fails on every spare that a fix has taken, so the fix must name the
-spares it uses and the check needs an option to leave them out; that option is not written
-yet.
+cluster does not offer takes one from a neighbouring cluster, or needs new base layers. The fix
+is made by a stage of its own that only rewires and times, as release 1.4's is (Release 1.4
+metal-only change below). The flow's ECO stage is not used, because on any miss it adds
+buffers and places the fill again, which changes the base layers. The spare check takes the
+list of spares that the fix used and holds every other spare to the start layout.
 
 A spare is not free in time. Every row site lies within 13.8 um of a cluster centre, 7.2 um on
 average. A spare gate there adds 32 to 51 ps at the mean distance and 46 to 62 ps at the
@@ -1015,6 +1015,74 @@ Release 1.3's figures here come from its whole sign-off run with ``--record`` (l
 ``2c3c4eb``). ``make signoff`` in a fresh clone of ``f4fbbab`` rebuilt the same final DEF
 (``0e1c05be``) and views, matched all 20 recorded figures and gave SIGNOFF PASS, and so did the
 release run on that build (release history, Release 1.3).
+
+Release 1.4 metal-only change
+-----------------------------
+
+Release 1.4 (``apolda_sic_metal``) is release 1.3 with one change made in metal only, so it
+takes release 1.3's slot with the same base layers, cells, pins and LEF (``make
+metal-lef-compare``: equal to release 1.3's byte for byte). ``make metal-views`` writes its
+views into ``build/metal/views/``, and the LEF and Liberty are committed under
+``views/metal/``. The Liberty differs from release 1.3's only where ``pwdata[23]`` now has a
+load and setup and hold arcs to ``pclk``. The clock trees, their sinks and the scan chains are
+those of release 1.3, and the mean clock arrivals at the registers are the same to 0.01 ps.
+
+Software
+~~~~~~~~
+
+A write to ``GUARD`` now sets ``HANGOVER`` only when ``pstrb[2]`` and bit 23
+(``HANGOVER_WRITE``) are both 1, and bit 23 reads 0 (interface, Registers). Software written
+for release 1.0 runs unchanged: its whole-word writes of ``GUARD`` leave ``HANGOVER`` at 4, or
+at the value the register file last took. Software written for releases 1.1 to 1.3 that sets
+``HANGOVER`` must add bit 23, for example 0x00820064 in place of 0x00020064 for ``GUARD`` 100
+and ``HANGOVER`` 2. Without bit 23 such a write sets ``GUARD`` and leaves ``HANGOVER`` as it
+was.
+
+Masks
+~~~~~
+
+The change rewires three spares of cluster ``c00_r01`` by the register file and one pin of
+the logic, and routes seven nets again. ``make metal-eco-report`` compares the final GDS with
+release 1.3's layer by layer. These drawing layers differ, and each is a mask to make again:
+M2, M3, M4 and M5, and the vias V1, V2, V3 and V4. M1, M6, M7, M8, M9, V5 to V8 and every base
+layer are unchanged. The differences lie within 0 to 11.3 um in x and 15.2 to 29.8 um in y,
+at the left end of the bottom leg, where ``pwdata[23]`` enters on M4.
+
+The procedure as run
+~~~~~~~~~~~~~~~~~~~~
+
+The change is made by ``flow/metal_eco.tcl`` on release 1.3's final database
+(``make metal-final``):
+
+1. Query. The buffered ``pstrb[2]`` net is the output of the one buffer on the port
+   (``port_buffer3470``, net ``port_net3470``). The four ``HANGOVER`` image registers are found
+   by name. The stage follows the net forward through the logic and fails unless it reaches
+   the D pins of those four registers and nothing else (22 gates in release 1.3). On release
+   1.0's layout, where ``pstrb[2]`` meets no buffer, the query fails (``make
+   metal-query-fails``).
+2. Spares. The cluster nearest the registers' centre (``c00_r01``, 5.1 um away) gives INVx1
+   ``inv_0`` for ``pwdata[23]``, INVx1 ``inv_1`` for the buffered ``pstrb[2]`` and NOR2x1
+   ``nor2_0`` for the AND of the two. dont_touch is cleared on those three and set again, and
+   the stage fails if any of the other 925 spares lost it.
+3. Rewiring and routing. The inputs come off their tie nets, the one load of ``port_net3470``
+   (``_084733_/A1``) moves to the NOR2's output, and the wires of the seven touched nets are
+   destroyed and routed incrementally. The fill stays. The router's checker then reads 0
+   markers.
+4. Timing. Both modes are timed at SS and FF on extracted wires, and any miss fails the stage.
+   No cell is added, removed, moved or resized. A hold miss on the new path would be mended by
+   naming free spare BUFx2 cells in ``METAL_HOLD_BUFFERS``, which go in series ahead of the
+   ``pwdata[23]`` inverter. None was needed: hold through ``pwdata[23]`` is +45.1 ps at FF.
+5. The release's final stage, GDS merge and views follow as they are, and the sign-off's frozen
+   check compares the result with release 1.3's final DEF.
+
+The used spares are listed, with their new connections, in ``build/metal/flow/used_spares.txt``.
+
+The spares left
+~~~~~~~~~~~~~~~
+
+Cluster ``c00_r01`` has 13 free cells: three AOI22x1, one OAI22x1, one XOR2x1, two NAND2x1,
+one NOR2x1, one BUFx2, its two flops and the two tie cells. Every other cluster keeps all 16.
+The two ``pclk`` spare flops remain, in the clusters by the register file.
 
 What the figures rest on
 ------------------------
