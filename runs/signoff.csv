@@ -53,6 +53,24 @@ apolda_sic_hangover,solve_cycles_at_16_taps,38533.1
 apolda_sic_hangover,synth_cells,50240
 apolda_sic_hangover,timed_endpoints,34548
 apolda_sic_hangover,wire_length_um,321893
+apolda_sic_metal,bench_cycles_per_sample,4
+apolda_sic_metal,bench_latency_cycles,6
+apolda_sic_metal,bench_solve_cycles,60208
+apolda_sic_metal,bench_taps,20
+apolda_sic_metal,cell_area_um2,8898.66
+apolda_sic_metal,core_area_um2,36741.6
+apolda_sic_metal,die_area_um2,37625.7
+apolda_sic_metal,excepted_endpoints,210
+apolda_sic_metal,exceptions,19
+apolda_sic_metal,hold_slack_ns,0.010259
+apolda_sic_metal,max_delays_ns,10.833
+apolda_sic_metal,period_ns,0.833
+apolda_sic_metal,power_mw,76.4725
+apolda_sic_metal,setup_slack_ns,0.025573
+apolda_sic_metal,solve_cycles_at_16_taps,38533.1
+apolda_sic_metal,synth_cells,52302
+apolda_sic_metal,timed_endpoints,34780
+apolda_sic_metal,wire_length_um,316642
 apolda_sic_spares,bench_cycles_per_sample,4
 apolda_sic_spares,bench_latency_cycles,6
 apolda_sic_spares,bench_solve_cycles,60208
