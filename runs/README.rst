@@ -340,3 +340,53 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (default draw)
      - 8,899 um2, 60,470 cells
      - `clean builds <signoff_clean.rst>`_
+   * - release 1.4 metal-only stage (``make metal-final``), frozen and layout checks by ``--only``
+     - ``f11d035``
+     - GDS; frozen 6 of 6, 0 cells changed, 7 nets rerouted; 22 layout groups PASS
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - not run
+     - 8,899 um2, 60,470 cells
+     - `metal closure <metal_closure.rst>`_
+   * - release 1.4 first release run
+     - ``662d862``
+     - GDS; SIGNOFF FAIL, 29 passed (design: 14 bench runs where 12 are allowed; record: no row)
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,899 um2, 60,470 cells
+     - `metal closure <metal_closure.rst>`_
+   * - release 1.4 DRC draws, seeds 2 to 4 (seeds 5 to 24 stopped after their cut)
+     - layout of ``f11d035``
+     - drc group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (4 draws in all, 152 of 392 windows, 5 of the 6 that hold the change)
+     - n/a
+     - `metal closure <metal_closure.rst>`_
+   * - release 1.4 record run (``-j 12 --record``) and ``make metal-checks``
+     - ``1f2f850``
+     - GDS; SIGNOFF PASS, 30 passed; project checks PASS
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,899 um2, 60,470 cells
+     - `metal closure <metal_closure.rst>`_
+   * - release 1.4 release run (``--release -j 12``)
+     - ``6d89e49``
+     - GDS; ``--release`` SIGNOFF PASS, 31 passed, record 20 of 20
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,899 um2, 60,470 cells
+     - `metal closure <metal_closure.rst>`_
