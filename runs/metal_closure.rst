@@ -39,6 +39,11 @@ Runs
 6. Whole sign-off run with ``--record`` on the build of ``1f2f850`` (``-j 12``, 42 min 36 s):
    SIGNOFF PASS, 30 passed, 18 figures written to ``runs/signoff.csv``.
 7. Release run on the build of ``6d89e49``: SIGNOFF PASS, 31 passed, record 20 of 20 (41 min 54 s).
+8. CI (``.ci/run``) on a clean clone of ``09b19c5``, alone on the machine: 20 of 20 steps
+   passed in 963 s (16 min 3 s). The longest chains were the release 1.4 function checks
+   (841 s) and the model chain ending in the bench's bad input (858 s, most of it the
+   testbench build). The checks of released RTL and benches that left CI passed in ``make
+   signoff-side-checks`` (35 min 34 s on three cores, beside the other runs).
 
 Lines from the stage's report (``build/metal/flow/reports/10_metal.txt``):
 
