@@ -173,7 +173,7 @@ Open
 
 - ``make signoff`` of all five designs from a clean checkout has not been run for release 1.4.
 - DRC: window (1,1), which holds 0.8 um of the new ``pwdata[23]`` route on M4, one V4 and the
-  foot of an M5 segment, was drawn by none of 24 seeds and is not judged.
+  foot of an M5 segment, was drawn by none of 36 seeds and is not judged.
 - The hold-buffer path of the metal-only stage (``METAL_HOLD_BUFFERS``) was not needed and has
   not been run.
 

@@ -360,7 +360,7 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,899 um2, 60,470 cells
      - `metal closure <metal_closure.rst>`_
-   * - release 1.4 DRC draws, seeds 2 to 4 (seeds 5 to 24 stopped after their cut)
+   * - release 1.4 DRC draws, seeds 2 to 4 (seeds 5 to 36 stopped after their cut)
      - layout of ``f11d035``
      - drc group
      - n/a

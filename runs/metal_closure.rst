@@ -203,7 +203,7 @@ minutes, so each seed's draw was read with ``checks/drc_windows.py`` once cut, a
 added none of the six was stopped there. Seeds 2, 3 and 4 ran to the end, with four threads
 each and each in its own ``--out`` (1,309 s, 1,326 s and 2,565 s, the last beside other runs):
 each passed with 0 judged markers. Between them they judged (0,1), (0,2), (0,3), (1,2) and
-(1,3). Seeds 5 to 24 were stopped after the cut, and none of them drew (1,1), nor did the
+(1,3). Seeds 5 to 36 were stopped after the cut, and none of them drew (1,1), nor did the
 release run's default draw.
 
 ``checks/drc_windows.py`` on the release run's default draw and seeds 2 to 4 (rows from the
@@ -242,7 +242,7 @@ What failed or went unchecked
 -----------------------------
 
 - Window (1,1), which holds one V4 and short M4 and M5 pieces of the new ``pwdata[23]`` route,
-  was not drawn by any of 24 seeds and is not judged by DRC.
+  was not drawn by any of 36 seeds and is not judged by DRC.
 - ``make signoff`` of all five designs from a clean checkout was not run for this release. The
   layouts of releases 1.0 to 1.3 in the build that release 1.4 started from are those of the
   clean build of ``f4fbbab``.
