@@ -174,8 +174,10 @@ Open
 - ``make signoff`` of all five designs from a clean checkout has not been run for release 1.4.
 - DRC: window (1,1), which holds 0.8 um of the new ``pwdata[23]`` route on M4, one V4 and the
   foot of an M5 segment, was drawn by none of 36 seeds and is not judged.
-- The hold-buffer path of the metal-only stage (``METAL_HOLD_BUFFERS``) was not needed and has
-  not been run.
+- The hold-buffer path of the metal-only stage (``METAL_HOLD_BUFFERS``) was not needed. It was
+  run once as a trial of the stage alone with one spare buffer (0 router markers, hold through
+  ``pwdata[23]`` at FF +54.3 ps; run 9 of the release 1.4 closure record); the trial's final
+  stage, frozen check and sign-off were not run.
 
 Release 1.3, the speed grade with spare cells
 ---------------------------------------------

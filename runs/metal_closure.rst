@@ -44,6 +44,25 @@ Runs
    (841 s) and the model chain ending in the bench's bad input (858 s, most of it the
    testbench build). The checks of released RTL and benches that left CI passed in ``make
    signoff-side-checks`` (35 min 34 s on three cores, beside the other runs).
+9. Trial of the stage's hold-buffer path, not part of the release, on ``95327f4`` with release
+   1.3's final database of the same build, into a folder of its own (about 30 s with four threads; run twice, with the same 10_eco DEF ``0535727d``)::
+
+      make METAL_FLOW=build/metal/hold_trial/flow METAL_HOLD_BUFFERS=spare_c00_r01_buf_0 \
+          PLACE_THREADS=4 PLACE_CPUS=8-11 build/metal/hold_trial/flow/10_eco.odb
+
+   The named spare buffer went in series ahead of the ``pwdata[23]`` inverter, dont_touch was
+   cleared and set again on four spares and kept by the other 924, eight nets were routed again
+   (the buffer's former input tie among them) with 0 router markers, and both modes passed at
+   SS and FF. Hold through ``pwdata[23]`` at FF rose from +45.1 to +54.3 ps. Only the stage was
+   run: its final stage, the frozen check and sign-off were not run on the trial.
+
+   .. code-block:: text
+
+      rewired spare_c00_r01_buf_0: A=pwdata[23] Y=metal_pwdata23_hold0
+      rewired spare_c00_r01_inv_0: A=metal_pwdata23_hold0 Y=metal_pwdata23_n
+      router checker: 0 markers
+      func ss hold through pwdata[23]: +127.3 ps
+      func ff hold through pwdata[23]: +54.3 ps
 
 Lines from the stage's report (``build/metal/flow/reports/10_metal.txt``):
 
@@ -248,4 +267,5 @@ What failed or went unchecked
   clean build of ``f4fbbab``.
 - The stage times the whole block but reports the new path's slack only through
   ``pwdata[23]``. The path through the buffered ``pstrb[2]`` net is timed with the rest.
-- The hold-buffer path (``METAL_HOLD_BUFFERS``) was not needed and has not been run.
+- The hold-buffer path (``METAL_HOLD_BUFFERS``) was not needed by the release. It was run once as
+  a trial of the stage alone (run 9); its final stage, frozen check and sign-off were not run.
