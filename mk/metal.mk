@@ -150,8 +150,9 @@ metal-lef-compare:
 metal-lef-compare-fails:
 	$(MAKE) --no-print-directory fast-lef-compare-fails FAST_CHECKS=$(METAL_CHECKS) FAST_LEF_REFERENCE=views/spares/apolda_sic.lef
 
-# the whole sign-off of this release, then its project checks
-metal-signoff: metal-final
+# the whole sign-off of this release, then its project checks; the reference netlist is the
+# configuration's files.synth
+metal-signoff: metal-final metal-synth
 	status=0; \
 	$(MAKE) --no-print-directory -k metal-views || status=1; \
 	signoff run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_JOBS) || status=1; \

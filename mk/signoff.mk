@@ -19,8 +19,10 @@ signoff-side-checks:
 	exit $$status
 
 # The views come first, since the command compares the committed LEF and Liberty with them.
+# Release 1.4's reference netlist (metal-synth) is the equivalence check's files.synth, which
+# its layout does not build.
 # The five sign-off runs go one after the other.
-signoff: final views eco-views fast-final spares-final metal-final
+signoff: final views eco-views fast-final spares-final metal-final metal-synth
 	status=0; \
 	mkdir -p build/signoff-side; \
 	$(MAKE) --no-print-directory signoff-side-checks > build/signoff-side/checks.log 2>&1 & side=$$!; \
