@@ -68,10 +68,16 @@ release 1.3's RTL. ``make signoff`` builds it after release 1.3.
 The release run ``signoff run signoff/apolda_sic_metal.toml --release --record -j 12`` on the
 build of ``6d89e49`` gave SIGNOFF PASS, and ``make metal-checks`` passed. An earlier release
 run failed the design check, since the bench listed 14 runs where 12 are allowed; the two new
-runs now follow ``resets`` and ``short_reset`` as second parts. ``make signoff`` of all five
-designs from a clean checkout was not run for this release; the build started from the
+runs now follow ``resets`` and ``short_reset`` as second parts. The build started from the
 release 1.3 layout of the clean build of ``f4fbbab``, whose final DEF ``0e1c05be`` it kept.
 Release 1.4's final DEF is ``95c57f9c``.
+
+``make signoff`` in a fresh clone of ``95327f4`` rebuilt all five layouts with the same final
+DEFs and gave SIGNOFF PASS for releases 1.0 to 1.3, with every project check passing. Release
+1.4's run failed on size, equivalence, gate-level simulation and record, since no target of
+``make signoff`` built its reference netlist. ``982ed97`` adds it, and ``make metal-signoff`` in
+the same clone then gave SIGNOFF PASS, 30 passed, record 20 of 20, with ``make metal-checks``
+passing (clean builds record).
 
 CI runs the function checks on release 1.4 (lock, design, testbench, mutants and coverage),
 applies its patches to a scratch copy, runs the bench's bad input on release 1.3's RTL and the
@@ -171,7 +177,9 @@ Targets
 Open
 ~~~~
 
-- ``make signoff`` of all five designs from a clean checkout has not been run for release 1.4.
+- ``make signoff`` of ``982ed97`` has not been run from a clean checkout without a break: the
+  clean build of ``95327f4`` signed off releases 1.0 to 1.3, and release 1.4 passed in the same
+  clone after the missing reference netlist was added to ``make signoff``.
 - DRC: window (1,1), which holds 0.8 um of the new ``pwdata[23]`` route on M4, one V4 and the
   foot of an M5 segment, was drawn by none of 36 seeds and is not judged.
 - The hold-buffer path of the metal-only stage (``METAL_HOLD_BUFFERS``) was not needed. It was

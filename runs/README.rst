@@ -390,3 +390,23 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,899 um2, 60,470 cells
      - `metal closure <metal_closure.rst>`_
+   * - release 1.4 clean build (``make signoff``, five designs)
+     - ``95327f4``
+     - GDS; SIGNOFF PASS for releases 1.0 to 1.3, project checks PASS; release 1.4 SIGNOFF FAIL, 26 passed (no reference netlist built)
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (default draw)
+     - 8,899 um2, 60,470 cells
+     - `clean builds <signoff_clean.rst>`_
+   * - release 1.4 in the same clone after the fix (``make metal-signoff``)
+     - ``982ed97``
+     - GDS; SIGNOFF PASS, 30 passed, record 20 of 20; project checks PASS
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,899 um2, 60,470 cells
+     - `clean builds <signoff_clean.rst>`_

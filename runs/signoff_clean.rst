@@ -445,3 +445,67 @@ cores 12 to 14 (``b7ec63e``), a clean clone passed 22 of 22 in 24 min 44 s, alon
 mutant proofs (1,475 s) the longest chain. This machine is slower than the one of the record
 run: the same whole sign-off run of release 1.3 took 34.6 minutes in this build against 20.8
 there, and the CI of ``737f96a`` took 19 min 53 s there.
+
+Release 1.4 from a clean checkout: ``95327f4``, then ``982ed97``
+----------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of ``95327f4`` with an empty build folder (07:39 to 11:33
+UTC, 3 h 53 min 12 s). The layouts of all five designs were built first, by 08:05, and each
+final DEF is byte for byte the earlier one: ``f0f5c3d2`` (1.0), ``624420b2`` (1.1), ``cad68ea8``
+(1.2), ``0e1c05be`` (1.3) and ``95c57f9c`` (1.4). The checks of released RTL and benches passed
+beside the first sign-off run. Each whole sign-off run ran at ``-j 12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - project checks
+   * - ``signoff/apolda_sic.toml`` (release 1.0)
+     - SIGNOFF PASS, 29 passed
+     - +33.6 / +5.8
+     - all PASS
+   * - ``signoff/apolda_sic_hangover.toml`` (release 1.1)
+     - SIGNOFF PASS, 30 passed
+     - +33.6 / +5.9
+     - all PASS
+   * - ``signoff/apolda_sic_fast.toml`` (release 1.2)
+     - SIGNOFF PASS, 30 passed
+     - +25.7 / +9.5
+     - all PASS
+   * - ``signoff/apolda_sic_spares.toml`` (release 1.3)
+     - SIGNOFF PASS, 30 passed
+     - +25.6 / +10.3
+     - all PASS
+   * - ``signoff/apolda_sic_metal.toml`` (release 1.4)
+     - SIGNOFF FAIL, 26 passed; size, equiv, gatesim and record failed
+     - +25.6 / +10.3
+     - all PASS
+
+Release 1.4's run failed because its reference netlist was missing::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/metal/synth/1_synth.v
+    FAIL  record       18 of 19 items passed, 0 s
+            fail measured: 1 recorded figures were not measured: synth_cells
+
+No target of ``make signoff`` built ``build/metal/synth``: the earlier release 1.4 runs used a
+build where ``make metal-synth`` had been run by hand. Every other check of that run passed,
+DRC and the frozen check among them. ``982ed97`` makes ``make signoff`` and ``make
+metal-signoff`` depend on ``metal-synth``.
+
+In the same clone, updated to ``982ed97``, ``make metal-signoff`` then took 41 min 13 s: it
+synthesized the reference netlist (52,302 cells), found the layout and views up to date, ran the
+whole sign-off run (12:15 to 12:47 UTC) and ``make metal-checks``. It gave ``SIGNOFF PASS
+apolda_sic_metal: 30 passed; not applicable: lock, antenna, levels, faults``, with frozen 6 of
+6 (ports, base layers, pins, pin order, outline, M9: 0 changes), equiv 6 of 6, gatesim 24 of
+24, goals 7 of 7 and record 20 of 20, so no row of ``runs/signoff.csv`` changed. Every project
+check of ``make metal-checks`` passed, the bad inputs of the spare check failing as they
+should. The built LEF and Liberty views of all five designs equal the committed ones (each
+run's rebuilt check, and ``cmp`` on ``views/metal/``), and the clone had no change in ``git
+status`` afterwards.
+
+Not run: ``make signoff`` of ``982ed97`` from a clean checkout without a break. The four
+sign-off runs of releases 1.0 to 1.3 above ran on the inputs that ``982ed97`` leaves
+unchanged; only release 1.4's run was repeated after the fix.
