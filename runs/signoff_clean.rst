@@ -509,3 +509,6 @@ status`` afterwards.
 Not run: ``make signoff`` of ``982ed97`` from a clean checkout without a break. The four
 sign-off runs of releases 1.0 to 1.3 above ran on the inputs that ``982ed97`` leaves
 unchanged; only release 1.4's run was repeated after the fix.
+
+``.ci/run`` on a clean clone of ``a13ddc2``, alone on the machine after these runs, passed 20 of
+20 steps in 10 min 14 s (16 min 3 s on ``09b19c5`` in the session before).
