@@ -77,7 +77,10 @@ DEFs and gave SIGNOFF PASS for releases 1.0 to 1.3, with every project check pas
 1.4's run failed on size, equivalence, gate-level simulation and record, since no target of
 ``make signoff`` built its reference netlist. ``982ed97`` adds it, and ``make metal-signoff`` in
 the same clone then gave SIGNOFF PASS, 30 passed, record 20 of 20, with ``make metal-checks``
-passing (clean builds record).
+passing (clean builds record). ``make signoff`` in a fresh clone of ``d2e5e9e``, which carries
+that fix, then ran without a break in 4 h 3 min 51 s: it rebuilt the five layouts with the same
+final DEFs and gave SIGNOFF PASS for all five releases (29, 30, 30, 30 and 30 passed, record 20
+of 20 each), with every project check passing and the committed views unchanged.
 
 CI runs the function checks on release 1.4 (lock, design, testbench, mutants and coverage),
 applies its patches to a scratch copy, runs the bench's bad input on release 1.3's RTL and the
@@ -177,9 +180,6 @@ Targets
 Open
 ~~~~
 
-- ``make signoff`` of ``982ed97`` has not been run from a clean checkout without a break: the
-  clean build of ``95327f4`` signed off releases 1.0 to 1.3, and release 1.4 passed in the same
-  clone after the missing reference netlist was added to ``make signoff``.
 - DRC: window (1,1), which holds 0.8 um of the new ``pwdata[23]`` route on M4, one V4 and the
   foot of an M5 segment, was drawn by none of 36 seeds and is not judged.
 - The hold-buffer path of the metal-only stage (``METAL_HOLD_BUFFERS``) was not needed. It was

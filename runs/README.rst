@@ -410,3 +410,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,899 um2, 60,470 cells
      - `clean builds <signoff_clean.rst>`_
+   * - all five releases from a clean checkout without a break (``make signoff``, 4 h 4 min)
+     - ``d2e5e9e``
+     - GDS; SIGNOFF PASS for releases 1.0 to 1.4 (29, 30, 30, 30, 30 passed), record 20 of 20 each; project checks PASS
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (default draw)
+     - 8,899 um2, 60,470 cells
+     - `clean builds <signoff_clean.rst>`_

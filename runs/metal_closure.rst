@@ -262,9 +262,9 @@ What failed or went unchecked
 
 - Window (1,1), which holds one V4 and short M4 and M5 pieces of the new ``pwdata[23]`` route,
   was not drawn by any of 36 seeds and is not judged by DRC.
-- ``make signoff`` of all five designs from a clean checkout was not run for this release. The
-  layouts of releases 1.0 to 1.3 in the build that release 1.4 started from are those of the
-  clean build of ``f4fbbab``.
+- The runs above used a build whose layouts of releases 1.0 to 1.3 are those of the clean build
+  of ``f4fbbab``. ``make signoff`` of all five designs from a clean checkout ran later, on
+  ``d2e5e9e``, and gave SIGNOFF PASS for each with the same final DEFs (clean builds record).
 - The stage times the whole block but reports the new path's slack only through
   ``pwdata[23]``. The path through the buffered ``pstrb[2]`` net is timed with the rest.
 - The hold-buffer path (``METAL_HOLD_BUFFERS``) was not needed by the release. It was run once as

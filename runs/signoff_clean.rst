@@ -512,3 +512,67 @@ unchanged; only release 1.4's run was repeated after the fix.
 
 ``.ci/run`` on a clean clone of ``a13ddc2``, alone on the machine after these runs, passed 20 of
 20 steps in 10 min 14 s (16 min 3 s on ``09b19c5`` in the session before).
+
+All five releases from a clean checkout without a break: ``d2e5e9e``
+--------------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of ``d2e5e9e`` (which carries ``982ed97``) with an empty
+build folder, alone on the machine, from 13:27 to 17:31 UTC on 2026-12-24: 4 h 3 min 51 s, and
+make ended without an error. The final DEFs of the five layouts were written by 13:41 and
+release 1.4's reference netlist by 13:42; each is byte for byte the earlier one: ``f0f5c3d2``
+(1.0), ``624420b2`` (1.1), ``cad68ea8`` (1.2), ``0e1c05be`` (1.3) and ``95c57f9c`` (1.4). Each
+whole sign-off run ran at ``-j 12``, one after the other, each followed by its project checks;
+the time given is when each run's report was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - report written (UTC)
+     - project checks
+   * - ``signoff/apolda_sic.toml`` (release 1.0)
+     - SIGNOFF PASS, 29 passed
+     - +33.6 / +5.8
+     - 14:05
+     - all PASS
+   * - ``signoff/apolda_sic_hangover.toml`` (release 1.1)
+     - SIGNOFF PASS, 30 passed
+     - +33.6 / +5.9
+     - 14:48
+     - all PASS
+   * - ``signoff/apolda_sic_fast.toml`` (release 1.2)
+     - SIGNOFF PASS, 30 passed
+     - +25.7 / +9.5
+     - 15:37
+     - all PASS
+   * - ``signoff/apolda_sic_spares.toml`` (release 1.3)
+     - SIGNOFF PASS, 30 passed
+     - +25.6 / +10.3
+     - 16:23
+     - all PASS
+   * - ``signoff/apolda_sic_metal.toml`` (release 1.4)
+     - SIGNOFF PASS, 30 passed
+     - +25.6 / +10.3
+     - 17:13
+     - all PASS
+
+Lines of release 1.4's run::
+
+    PASS  frozen       6 of 6 items passed, 352 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS apolda_sic_metal: 30 passed; not applicable: lock, antenna, levels, faults
+
+Each run's record check matched 20 of 20 figures and each rebuilt check 5 of 5 views; equiv
+(6 of 6) and gatesim (24 of 24) passed in each. ``cmp`` of ``views/metal/`` against the built
+views found no difference, and the clone had no change in ``git status`` afterwards. The checks
+of released RTL and benches, run beside the first sign-off run, passed. The only failed make
+targets in the log are the bad inputs that their recipes expect to fail: the LEF comparison's
+three bad inputs, and the spare check's bad inputs (1, 1, 7 and 2 faults, the last naming
+``spare_c00_r00_nand2_0``, the spare off the used list); the metal-only query failed on
+release 1.0's layout, as it should.
+
+This closes the clean build that the section above left open: no step of ``make signoff`` was
+run by hand, and no earlier build was used.
