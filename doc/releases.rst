@@ -173,9 +173,10 @@ Targets
      - release run and ``--only drc --seed`` 2 to 4
    * - CI time on a clean checkout
      - about 20 minutes
-     - 16 min 3 s alone, 20 of 20 steps in five chains side by side (24 min 44 s at
-       ``b7ec63e`` before the checks of released RTL moved to ``make signoff``)
-     - ``.ci/run``, commit ``09b19c5``
+     - 17 min 36 s alone at ``d2e5e9e`` (16 min 3 s at ``09b19c5``, 10 min 14 s at
+       ``a13ddc2``), 20 of 20 steps in five chains side by side (24 min 44 s at ``b7ec63e``
+       before the checks of released RTL moved to ``make signoff``)
+     - ``.ci/run``, commits as named
 
 Open
 ~~~~
