@@ -80,7 +80,9 @@ the same clone then gave SIGNOFF PASS, 30 passed, record 20 of 20, with ``make m
 passing (clean builds record). ``make signoff`` in a fresh clone of ``d2e5e9e``, which carries
 that fix, then ran without a break in 4 h 3 min 51 s: it rebuilt the five layouts with the same
 final DEFs and gave SIGNOFF PASS for all five releases (29, 30, 30, 30 and 30 passed, record 20
-of 20 each), with every project check passing and the committed views unchanged.
+of 20 each), with every project check passing and the committed views unchanged. The release
+run ``signoff run signoff/apolda_sic_metal.toml --release -j 12`` on that build gave SIGNOFF
+PASS, 30 passed (lock not applicable in the clone, which has no locked copy beside it).
 
 CI runs the function checks on release 1.4 (lock, design, testbench, mutants and coverage),
 applies its patches to a scratch copy, runs the bench's bad input on release 1.3's RTL and the

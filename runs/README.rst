@@ -420,3 +420,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (default draw)
      - 8,899 um2, 60,470 cells
      - `clean builds <signoff_clean.rst>`_
+   * - release 1.4 release run on that clean build (``--release -j 12``, 38 min 11 s)
+     - ``d2e5e9e``
+     - GDS; ``--release`` SIGNOFF PASS, 30 passed (lock not applicable in the clone), record 20 of 20
+     - +25.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (default draw)
+     - 8,899 um2, 60,470 cells
+     - `clean builds <signoff_clean.rst>`_

@@ -580,6 +580,18 @@ run by hand, and no earlier build was used.
 ``.ci/run`` on a clean clone of ``d2e5e9e``, alone on the machine right after this build, passed
 20 of 20 steps in 17 min 36 s. Every step took longer than in the run of ``a13ddc2`` (10 min
 14 s), by 1.3 to 1.8 times, the two longest being the release 1.4 function checks (909 s
-against 590 s) and the bench's bad input (952 s against 544 s); the steps and their commands
-are the same, so the difference is the machine's speed on the day, which was not measured
-further.
+against 590 s) and the bench's bad input (952 s against 544 s). The steps and their commands
+are the same and nothing else ran on the machine; the cause of the slower steps was not
+measured.
+
+``signoff run signoff/apolda_sic_metal.toml --release -j 12`` then ran on this build (17:50 to
+18:28 UTC, 38 min 11 s)::
+
+    PASS  frozen       6 of 6 items passed, 368 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS apolda_sic_metal: 30 passed; not applicable: lock, antenna, levels, faults
+
+The lock check was not applicable there, since the clone has no locked copy beside it; the
+release run on the build of ``6d89e49`` in the working checkout had passed it (31 passed), and
+``signoff lock`` in the working checkout at ``4e0d852`` gave LOCK PASS (0 of 63 locked files
+missing or changed, 0 pending rows).
