@@ -48,16 +48,38 @@ write_timing_model -library_name apolda_sic_${mode}_${corner} $::env(VIEW_MODEL)
 set written [open $::env(VIEW_SDC_OUT)]
 set sdc [string map [list "\\\n" " "] [read $written]]
 close $written
-set bounded {}
+# A bound written towards one clock (-to [get_clocks ...]) takes the place of a bound from the same
+# port without -to, for that clock.
+set ports {}
+set bounded [dict create]
+set toward [dict create]
 foreach {line from bound} [regexp -all -inline -line {^set_max_delay -ignore_clock_latency\s+-from (.*\])\s+([-0-9.]+)$} $sdc] {
+    set to_clocks {}
+    regexp {^(.*\])\s+-to \[get_clocks \{([^\}]+)\}\]$} $from -> from to_clocks
     if {[regexp {\s-(rise_|fall_)?(to|through)\s} $from]} continue
     foreach {match port} [regexp -all -inline {get_ports \{([^\}]+)\}} $from] {
-        lappend bounded $port $bound
+        if {$port ni $ports} {
+            lappend ports $port
+        }
+        if {[llength $to_clocks]} {
+            foreach clock_name $to_clocks {
+                dict set toward $port $clock_name $bound
+            }
+        } else {
+            dict set bounded $port $bound
+        }
     }
 }
 set checks {}
-foreach {port bound} $bounded {
+foreach port $ports {
     foreach clock [all_clocks] {
+        if {[dict exists $toward $port [get_full_name $clock]]} {
+            set bound [dict get $toward $port [get_full_name $clock]]
+        } elseif {[dict exists $bounded $port]} {
+            set bound [dict get $bounded $port]
+        } else {
+            continue
+        }
         tee -variable text -quiet [list report_checks -from [get_ports $port] -to $clock -path_delay max \
             -format slack_only -digits 3]
         set slacks [regexp -all -inline -line {^\S.*?\s+(-?[0-9.]+)$} $text]
