@@ -617,21 +617,26 @@ interface specification, section Resets, gives the full table).
 
 - ``core_rst_n`` alone returns the taps, history, counters and settings of the core to their
   reset values and abandons any fill or solve. The register file keeps its image and sends it
-  again, without ``SOLVE``, once the core is out of reset. Until two ``pclk`` edges after
-  ``core_rst_n`` rises, writes to ``CTRL``, ``GUARD``, ``STEP`` and ``SWEEPS`` complete with
-  ``pslverr`` and change nothing.
+  again, without ``SOLVE``, once the core is out of reset. While the register file sees the
+  core in reset, writes to ``CTRL``, ``GUARD``, ``STEP`` and ``SWEEPS`` complete with
+  ``pslverr`` and change nothing. Release 1.5 sees the core reset one ``pclk`` edge later at
+  both ends (the interface specification, section Resets, gives the edges).
 - ``presetn`` alone leaves the core running on its taps, history and sequencer. When
   ``presetn`` rises the register file sends its reset image, so the core's settings return to
   their reset values too (design review, S2). Note that this turns ``LMS_EN`` off in a running
   canceller, and a bus reset of one instance should be followed by writing its settings again.
+  In release 1.5 a settings transfer that the core takes at the first ``core_clk`` edge after
+  ``presetn`` falls still takes effect, ``SOLVE`` included (interface specification, section
+  Resets).
 
-No port accepts a transfer while the logic behind it is in reset. We checked this in the RTL.
-The valid registers of ``rx_*`` and ``tx_*`` are held at 0 by the core reset, and no beat is
-accepted or counted. ``pready`` is held at 0 while the register file is in reset. An APB access
-then waits rather than completes, and the bus must not address an instance whose ``presetn``
-is held low for long. Writes to the core's registers are refused with ``pslverr`` while the
-core reset, as ``pclk`` sees it, is active, and the settings only reach the core once both
-sides of the crossing are out of reset.
+The streams accept no beat while the core is in reset. The valid registers of ``rx_*`` and
+``tx_*`` are held at 0 by the core reset, and no beat is accepted or counted. An APB access that
+meets ``presetn`` can wait for the register file to leave reset (the interface specification,
+section Resets, gives when it completes in each release), so the bus must not address an
+instance whose ``presetn`` is held low for long. After a reset, the settings reach the core only
+once both sides of the crossing are out of reset. ``presetn`` must reach the core-side
+synchronizer within one ``core_clk`` period of the ``pclk``-side one, which release 1.5's
+constraints hold.
 
 Scan
 ----

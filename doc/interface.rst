@@ -13,7 +13,7 @@ bit-exact model (``model/apolda_model.py``) and for the testbench. The block is 
 with ``TAPS`` taps, where ``TAPS`` is 12, 16 or 20 and ``G = TAPS/4`` is the number of
 tap groups. The built value is reported in the ``ID`` register.
 
-This page describes release 1.4. Release 1.1 added the ``HANGOVER`` field (bits 19:16
+This page describes release 1.5. Release 1.1 added the ``HANGOVER`` field (bits 19:16
 of ``GUARD``), which sets the length of the clip flag's hangover. In release 1.0 bits
 19:16 of ``GUARD`` read 0 and writes to them are ignored, and the hangover is fixed at
 four beats. Every later release behaves as release 1.0 while ``HANGOVER`` stays at its
@@ -23,16 +23,26 @@ Releases 1.1 to 1.3 take ``HANGOVER`` from every write of ``GUARD`` with ``pstrb
 Software written for release 1.0 writes ``GUARD`` as a whole word with bits 19:16 at 0,
 and on those releases it sets ``HANGOVER`` to 0. Release 1.4 takes ``HANGOVER`` only when
 bit 23 (``HANGOVER_WRITE``) of the write is 1 as well, so software written for release 1.0
-runs on it unchanged. Software written for releases 1.1 to 1.3 that sets ``HANGOVER`` must
-add bit 23 (section Registers). Everything else on this page holds for every release.
+runs on it unchanged, and so does release 1.5. Software written for releases 1.1 to 1.3
+that sets ``HANGOVER`` must add bit 23 (section Registers). Apart from this and the resets
+of release 1.5, everything on this page holds for every release.
 
 The speed grade of release 1.1 (``apolda_sic_fast``, release 1.2) runs ``core_clk`` at
 1.2 GHz and behaves as release 1.1 cycle for cycle. Release 1.3 (``apolda_sic_spares``) is
 the speed grade laid out again with spare cells and behaves as release 1.2. Release 1.4
 (``apolda_sic_metal``) is release 1.3 with the new write rule of ``HANGOVER``, made in the
-metal layers alone, and also runs at 1.2 GHz. Every figure on this page that is counted in
+metal layers alone, and also runs at 1.2 GHz. Release 1.5 (``apolda_sic_resets``) is
+release 1.4 with three repairs at the resets, laid out again at 1.2 GHz in release 1.4's
+slot with the same ports, pins and outline. Every figure on this page that is counted in
 ``core_clk`` cycles (latency, beat spacing, ``SOLVE_CYCLES``) holds for these releases
 unchanged, so their sample rate is 300 MS/s. Figures in ``pclk`` cycles are unchanged.
+
+Release 1.5 holds ``pready`` and ``pslverr`` at 0 from the moment ``presetn`` falls, so
+that an APB access that meets the reset waits for its end. It also takes the core reset
+into the register file, and ``presetn`` into the core side of the settings crossing,
+through a registered copy, so some of the edges in section Resets come one clock cycle
+later. Everything this page says of release 1.4 holds for release 1.5 as well, except
+where section Resets gives the two apart.
 
 Ports
 -----
@@ -53,7 +63,7 @@ use ``pclk``.
      - 1
      -
      - core clock, 1.0625 GHz (1.2 GHz in the speed grade ``apolda_sic_fast`` and in
-       releases 1.3 and 1.4)
+       releases 1.3 to 1.5)
    * - ``core_rst_n``
      - in
      - 1
@@ -142,14 +152,16 @@ acceptance from the end of the last core reset.
 
 A cycle in which ``tx_tvalid`` or ``rx_tvalid`` is 1 but no beat is accepted drops what
 is offered: a beat of one stream alone, or beats inside the frame of the previous
-beat. Dropped beats change nothing but the ``DROPS`` count. Beats offered while the
-core is in reset are ignored and not counted.
+beat. Each such cycle adds one to ``DROPS``, whether it drops the beat of one stream or
+the beats of both, and changes nothing else. Beats offered while the core is in reset
+are ignored and not counted.
 
 Every accepted beat gives exactly one output cycle with ``out_tvalid`` at 1, a fixed
 latency ``L`` after it, in order. ``L`` counts clock edges from the edge that samples
 the beat at the pins to the edge that drives ``out_tvalid`` high, and is at most 8.
-``out_tdata`` and ``out_tuser`` hold their last values while ``out_tvalid`` is 0 and
-are 0 after reset.
+A core reset discards the beats in flight, so a beat whose output cycle would come at or
+after the first clock edge in reset gives none. ``out_tdata`` and ``out_tuser`` hold
+their last values while ``out_tvalid`` is 0 and are 0 after reset.
 
 Sample arithmetic
 -----------------
@@ -206,8 +218,10 @@ LMS update
 Update timing
    The estimate of beat ``n`` uses the taps after every update of beats up to
    ``n-4`` and none of beats ``n-3`` and later. This holds for any spacing of the beats,
-   so the update of beat ``n`` is computed at once but applied to the taps only as beat
-   ``n+3`` is accepted. With no further beats it waits. A core reset discards it.
+   so the update of beat ``n`` is computed at once but applied to the taps only when beat
+   ``n+3`` is accepted. It is written into its four taps two cycles after the cycle in
+   which beat ``n+3`` is accepted. With no further beats it waits. A core reset discards
+   it.
 
 Snapshots
 ---------
@@ -258,8 +272,14 @@ Rows ``m = TAPS .. 511`` with ``fs[m] = 0`` are used. With
    ``i > j``, and ``b[i] = ssat_24(ps[i] >>> S)``.
 6. ``D[i] = Re A[i][i]``. If any ``D[i]`` is 0, the solve aborts.
 7. ``Q[i] = min(floor(2^34 / D[i]), 2^21 - 1)``.
-8. ``u[k]`` starts as the taps when the first sweep starts. Then for each sweep
-   ``1 .. SWEEPS`` and each ``i = 0 .. TAPS-1`` in order:
+8. ``u[k]`` starts as tap ``k`` with every LMS update applied as a beat accepted up to
+   cycle ``c + TAPS(TAPS+3)(512-TAPS)/4 + 18·TAPS + 15 + k`` is accepted, and with none
+   applied later, where ``c`` is the cycle in which the set's 512th beat is accepted
+   (``c + 22,731 + k`` at 12 taps, ``c + 56,955 + k`` at 20). The solver copies the taps
+   through the filter's read port one a cycle, tap 0 first, so an LMS update written
+   during the copy reaches the taps of its group that are copied after it and not those
+   copied before. Then for each sweep ``1 .. SWEEPS`` and each ``i = 0 .. TAPS-1`` in
+   order:
    ``E = b[i]·2^17 - sum over j != i of A[i][j]·u[j]`` (exact, with the ``u[j]`` already
    updated in this sweep for ``j < i``) and
    ``u[i] = sat_18((E·Q[i] + 2^33) >>> 34)``, real part and imaginary part each scaled
@@ -272,8 +292,8 @@ All sums and products are exact, so their order does not matter. ``|E|`` stays b
 because any larger ``E`` saturates ``u[i]`` either way.
 
 An abort leaves the taps unchanged and counts ``ABORTS``. A completed solve counts
-``SOLVES`` and records in ``SOLVE_CYCLES`` the number of cycles from the cycle in which
-the set's 512th beat is accepted to the cycle in which the last tap is written. The
+``SOLVES`` and records in ``SOLVE_CYCLES`` the number of the cycle in which the last tap
+is written minus the number of the cycle in which the set's 512th beat is accepted. The
 specification's limit is 45,000 cycles at 16 taps, scaled by ``(TAPS/16)^2``.
 
 The solver runs a fixed schedule, whatever the data and the beats, so every completed solve
@@ -394,8 +414,8 @@ byte addresses, words are 32 bits, and ``paddr[1:0]`` is ignored. Writes honour
      - 0 ``FILLING``, 1 ``SOLVING``, 2 ``PENDING``, 3 ``SET`` (0 for A),
        4 ``CFG_PENDING``
      - 0x10
-     - a fill in progress, a solve in progress, a request pending, set of the last
-       fill, settings not yet in the core
+     - a fill in progress, a solve in progress, the pending flag, set of the fill in
+       progress or of the last one, settings not yet in the core
    * - 0x014
      - ``COUNTS``
      - RO
@@ -415,10 +435,15 @@ byte addresses, words are 32 bits, and ``paddr[1:0]`` is ignored. Writes honour
      - TAPS
      - built tap count
 
+``FILLING`` is 0 while a discarded set waits for the first beat of its refill.
+``PENDING`` is the pending flag of section Snapshots, which only a request during a fill
+or a solve sets, so a request that finds the sequencer idle and waits for a beat with
+``f = 0`` shows in no bit. ``SET`` changes when a fill starts.
+
 An access to any other offset, and a write to a read-only register, completes with
 ``pslverr`` at 1 and changes nothing. A write to ``CTRL``, ``GUARD``, ``STEP`` or
-``SWEEPS`` while the core is in reset, as the register file sees it, also completes with
-``pslverr`` and changes nothing.
+``SWEEPS`` while the register file sees the core in reset also completes with
+``pslverr`` and changes nothing (section Resets gives the edges).
 
 .. warning::
 
@@ -509,8 +534,12 @@ so the core always ends on the last value written. The core takes all the values
 transfer at the same core clock edge. ``SOLVE`` travels with the next transfer as a
 one-time command, and two ``SOLVE`` writes before it leaves merge into one.
 ``CFG_PENDING`` is 1 from a write until the core has taken the image. It is also 1 while
-either side of the crossing is in reset. The status fields (``FILLING`` to
-``SOLVE_CYCLES``) are copies that follow the core within a few ``pclk`` cycles.
+the register file is in reset or sees the core in reset. The status fields (``FILLING``
+to ``SOLVE_CYCLES``) are copies of the core's. With both clocks at their rated
+frequencies, the core takes the image, and ``CFG_PENDING`` reads 0, within 7 ``pclk``
+cycles of the end of the last write's access cycle or of the rise of a reset input,
+whichever is later. Outside a reset and the 7 ``pclk`` cycles after its end, the status
+fields are at most 6 ``pclk`` cycles behind the core.
 
 The flag of a beat is judged with the ``GUARD`` and ``HANGOVER`` that the core holds as
 it accepts the beat, and its LMS update with ``LMS_EN`` and ``STEP`` from the same
@@ -533,13 +562,57 @@ Each reset input is released through a two-stage synchronizer in its own domain.
 core leaves reset at the second rising edge of ``core_clk`` after ``core_rst_n`` rises,
 and a beat offered in the next cycle is accepted. The register file leaves reset at the
 second rising edge of ``pclk`` after ``presetn`` rises, and an APB access whose setup
-cycle follows that edge completes normally. While the register file is in reset,
-``pready`` and ``pslverr`` are 0. A reset pulse of any length is seen by both domains.
+cycle follows that edge completes normally. A reset pulse of any length is seen by both
+domains.
 
 Each reset is asserted at once. The first clock edge of a domain after its reset input
-falls already finds that domain in reset. So an APB access whose setup cycle ``presetn``
-interrupts is lost, with ``pready`` and ``pslverr`` at 0 in the cycle after, and the
-register file holds its reset values.
+falls already finds that domain in reset. Each domain also takes the other's reset,
+through a synchronizer of its own. The register file refuses writes to the core's
+registers while it sees the core in reset, and the core stops taking settings transfers
+when ``presetn`` falls. Release 1.5 takes both through a registered copy, so they start
+one clock edge later, and the refusal of writes also ends one ``pclk`` edge later. When a
+reset input changes within the setup time of a clock edge, that edge may count either
+way, as for any asynchronous input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - effect
+     - release 1.5
+     - releases 1.0 to 1.4
+   * - ``pready`` and ``pslverr`` at 0 while the register file is in reset
+     - from the fall of ``presetn``
+     - from the first ``pclk`` edge after the fall
+   * - writes to ``CTRL``, ``GUARD``, ``STEP`` and ``SWEEPS`` fail with ``pslverr`` and
+       change nothing, for a setup cycle that ends at
+     - the second ``pclk`` edge after ``core_rst_n`` falls, or any later edge up to the
+       third after it rises
+     - the first ``pclk`` edge after ``core_rst_n`` falls, or any later edge up to the
+       second after it rises
+   * - a read returns ``CFG_PENDING`` at 1 from the setup cycle that ends at
+     - the second ``pclk`` edge after ``core_rst_n`` falls
+     - the first ``pclk`` edge after ``core_rst_n`` falls
+   * - last ``core_clk`` edge at which the core takes a settings transfer
+     - the first edge after ``presetn`` falls, or the last edge before ``core_rst_n``
+       falls
+     - the last edge before either reset falls
+
+In release 1.5 an APB access in progress when ``presetn`` falls, or started while it is
+low, therefore sees ``pready`` at 0 until the register file leaves reset. It then
+completes at the same edge as an access whose setup cycle follows the second ``pclk``
+edge after ``presetn`` rises, and a write takes effect. A bus master that is reset with
+``presetn`` abandons the access instead. Releases 1.0 to 1.4 behave in the same way,
+except for an access in its access cycle when ``presetn`` falls. It sees ``pready`` at 1
+at the first ``pclk`` edge after the fall, with ``pslverr`` as decoded, and its write is
+lost, because the reset clears the register file at that edge.
+
+Also in release 1.5, a write whose setup cycle ends at the first ``pclk`` edge after
+``core_rst_n`` falls completes normally and takes effect, and the image sent to the core
+after its reset carries it (a ``SOLVE`` in that write is lost). A transfer that the core
+takes at the first ``core_clk`` edge after ``presetn`` falls takes effect, and a
+``SOLVE`` in it makes its request. After that edge the core takes no transfer until both
+sides are out of reset, and the reset image sent after ``presetn`` rises then replaces
+the settings.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +625,8 @@ register file holds its reset values.
        reset values (``f = 0``, ``a = 15``, ``HANGOVER`` 4). A fill or solve in
        progress is abandoned.
      - Keeps its image, and sends it again once the core is out of reset, without
-       ``SOLVE``. Writes to core registers fail (``pslverr``) until two ``pclk`` edges
-       after ``core_rst_n`` rises. Status reads return reset values until the core's
-       copies arrive.
+       ``SOLVE``. Writes to core registers fail (``pslverr``) while it sees the core in
+       reset. Status reads return reset values until the core's copies arrive.
    * - ``presetn`` alone
      - Keeps its taps, history, flag, ``a`` and sequencer. Its settings return to the
        reset values when the register file sends its reset image after ``presetn``
@@ -564,9 +636,10 @@ register file holds its reset values.
      - Reset values.
      - Reset values.
 
-A transfer in flight when either reset is asserted is lost, and the image sent at the
-end of the reset replaces it. A ``SOLVE`` in flight is lost. So every reset of one
-domain alone ends in one state, whatever writes came before.
+A transfer that the core has not taken by the last edge in the first table is lost,
+together with any ``SOLVE`` in it, and the image sent at the end of the reset replaces
+it. So after a reset of one domain alone the core's settings are the register file's
+image, whatever transfers were in flight.
 
 ``HANGOVER`` is therefore 4 after ``presetn``. After ``core_rst_n`` alone the core holds 4
 only until the image arrives, and then takes again the value held in the register
@@ -588,7 +661,9 @@ Where requests meet
    * - LMS update computed before a reseed and applied after it
      - added to the reseeded tap
    * - beats during the reseed
-     - an estimate may use some old and some new taps; which ones is not specified
+     - A beat accepted before the cycle in which tap 0 is written uses only the old taps.
+       From that cycle until the row below applies, an estimate may use some old and
+       some new taps, and which ones is not specified.
    * - beats after the reseed
      - A beat accepted three or more cycles after the cycle in which the last tap is
        written (the cycle that ``SOLVE_CYCLES`` counts to) uses only the new taps. When no
@@ -615,8 +690,8 @@ Where requests meet
        per beat
    * - APB write during a settings transfer
      - held in the image, sent in the next transfer
-   * - APB write while the core is in reset
-     - ``pslverr``, no change
+   * - APB write to a core register while the register file sees the core in reset
+     - ``pslverr``, no change (section Resets gives the edges)
    * - beat closer than four cycles, or one stream alone
      - dropped and counted in ``DROPS``
 
@@ -703,14 +778,15 @@ with ``REACQ_EN`` at 1.
      - Only ``HANGOVER`` changes, and in release 1.4 only when ``HANGOVER_WRITE`` is 1.
        ``GUARD`` keeps bits 10:0.
    * - write in the first ``pclk`` cycle after ``core_rst_n`` alone ends
-     - It fails with ``pslverr`` and changes nothing when its setup cycle comes before
-       the second ``pclk`` edge after ``core_rst_n`` rises, and completes normally when
-       its setup cycle follows that edge. The image keeps the ``HANGOVER`` written
-       before the reset and is sent again. Until the image reaches the core, beats are
-       judged with ``HANGOVER`` 4 from ``f = 0`` and ``a = 15``.
+     - It fails with ``pslverr`` and changes nothing while the register file still sees
+       the core in reset (section Resets gives the last edge for each release), and
+       completes normally after that. The image keeps the ``HANGOVER`` written before
+       the reset and is sent again. Until the image reaches the core, beats are judged
+       with ``HANGOVER`` 4 from ``f = 0`` and ``a = 15``.
    * - write in the first ``pclk`` cycle after ``presetn`` alone ends
-     - It completes normally. The core first takes the reset image (``HANGOVER`` 4) and
-       then the written value, in the next transfer. In release 1.4 a write with
-       ``HANGOVER_WRITE`` at 0 leaves ``HANGOVER`` at 4. The core's flag and ``a`` carry on
-       through the reset, and beats accepted in between are judged with whichever value
-       the core holds.
+     - It completes without ``pslverr``, after waiting for the register file to leave
+       reset if it comes before that (section Resets). The core first takes the reset
+       image (``HANGOVER`` 4) and then the written value, in the next transfer. In
+       release 1.4 a write with ``HANGOVER_WRITE`` at 0 leaves ``HANGOVER`` at 4. The
+       core's flag and ``a`` carry on through the reset, and beats accepted in between
+       are judged with whichever value the core holds.

@@ -474,6 +474,9 @@ class ApoldaModel:
             raise UnpredictableError("SOLVE reaches the core during a solve")
 
     def _finish_solve(self):
+        # The solver copies the taps one a cycle, thousands of cycles after the close. Taking
+        # them at one moment gives the same start, because beat() refuses a beat later than
+        # SOLVE_QUIET_CYCLES after the close, so the copy sees every update applied so far.
         result = solve(self.solve_rows, self.taps, self.solve_sweeps)
         if result is None:
             self.aborts = (self.aborts + 1) & 0xFF
