@@ -73,10 +73,10 @@
       "+test=drops_and_pending",
       "+test=resets +then=hangover_write",
       "+test=frames +then=hangover_field",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +then=core_reset_write_edge",
+      "+test=apb_reset +then=apb_reset_access",
       "+test=short_reset +then=hangover_write_rule",
-      "+test=lms_toggle"
+      "+test=lms_toggle +then=apb_reset_transfer_edge"
     ]
   },
   "spec": "doc/interface.rst",
