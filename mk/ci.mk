@@ -3,9 +3,10 @@
 # signoff/pending is a listed miss: it still runs and prints, and is counted as open.
 
 CI_DIR   := build/ci
-CI_STEPS := function function-metal metal-patch metal-bench-fails model cases flow equivalence early floorplan \
-            metal-query-fails floorplan-fails fast-flow fast-equivalence fast-floorplan spares-flow spares-equivalence \
-            spares-early spares-floorplan spares-check
+CI_STEPS := function function-resets metal-patch resets-patch resets-bench-fails reset-reach model cases flow \
+            equivalence early floorplan metal-query-fails floorplan-fails fast-flow fast-equivalence fast-floorplan \
+            spares-flow spares-equivalence spares-early spares-floorplan spares-check resets-flow resets-equivalence \
+            resets-early resets-floorplan
 # Steps joined by + run one after the other, since each needs the last one's layout or shares
 # its cores; the chains run side by side.
 # These moved to make signoff, which runs them beside the first sign-off run, because the RTL or
@@ -13,17 +14,19 @@ CI_STEPS := function function-metal metal-patch metal-bench-fails model cases fl
 # function-hangover and function-fast (release 1.1's RTL and bench, also judged by the whole
 # sign-off runs of releases 1.1 and 1.2), fast-early (release 1.2's placement, whose routed
 # layout its whole run judges), mutant-proof and ram-enables (release 1.0's RTL), and
-# phase-sweep-fails (release 1.1's bench).
-CI_CHAINS := function metal-patch+function-metal model+cases+floorplan-fails+metal-bench-fails \
+# phase-sweep-fails (release 1.1's bench), and with release 1.5 function-metal and metal-bench-fails
+# (release 1.4's RTL and bench).
+CI_CHAINS := function metal-patch+resets-patch+function-resets model+cases+floorplan-fails+reset-reach+resets-bench-fails \
              flow+equivalence+early+floorplan+metal-query-fails \
-             fast-flow+fast-equivalence+fast-floorplan+spares-flow+spares-equivalence+spares-early+spares-floorplan+spares-check
+             fast-flow+fast-equivalence+fast-floorplan+spares-flow+spares-equivalence+spares-early+spares-floorplan+spares-check \
+             resets-flow+resets-equivalence+resets-early+resets-floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@# the patched copies that the grade and release 1.4 read, made once ahead of the chains
-	@$(MAKE) --no-print-directory eco-source metal-source > $(CI_DIR)/eco-source.log 2>&1 || { cat $(CI_DIR)/eco-source.log; exit 1; }
+	@# the patched copies that the grade and releases 1.4 and 1.5 read, made once ahead of the chains
+	@$(MAKE) --no-print-directory eco-source metal-source resets-source > $(CI_DIR)/eco-source.log 2>&1 || { cat $(CI_DIR)/eco-source.log; exit 1; }
 	@for chain in $(CI_CHAINS); do \
 	    ( for step in $$(echo $$chain | tr + ' '); do \
 	        start=$$(date +%s); \
@@ -122,11 +125,8 @@ ci-spares-check:
 	$(MAKE) --no-print-directory spare-check spare-check-fails SPARE_CHECK_DEF=$(SPARES_FLOW)/5_detail_place.def \
 	    SPARE_CHECK_REFERENCE= SPARE_CHECK_PLAIN_DEF=$(FAST_FLOW)/5_detail_place.def SPARE_CHECK_PLAIN_CHAINS=$(FAST_FLOW)/scan_chains.txt
 
-# Release 1.4: its RTL checks, the patches applied again to a scratch copy of release 1.1's
-# patched sources, the bench's bad input (release 1.3's RTL), and the metal-only stage's query on
-# release 1.0's placed layout, where pstrb[2] is unread.
-ci-function-metal:
-	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-metal
+# Release 1.4: the patches applied again to a scratch copy of release 1.1's patched sources, and
+# the metal-only stage's query on release 1.0's placed layout, where pstrb[2] is unread.
 
 ci-metal-patch:
 	rm -rf $(CI_DIR)/metal-patch
@@ -136,8 +136,41 @@ ci-metal-patch:
 	diff -r $(CI_DIR)/metal-patch/rtl $(METAL_SRC)/rtl
 	diff -r $(CI_DIR)/metal-patch/tb $(METAL_SRC)/tb
 
-ci-metal-bench-fails:
-	$(MAKE) --no-print-directory metal-bench-fails METAL_BENCH_CPUS=12-14
 
 ci-metal-query-fails:
 	$(MAKE) --no-print-directory metal-query-fails METAL_QUERY_BAD_DB=$(FLOW)/5_detail_place.odb
+
+# Release 1.5: its RTL checks, its patches applied again to a scratch copy of release 1.4's
+# patched sources, the bench's bad input (release 1.4's RTL), the reset reach check and its bad
+# input (release 1.4's RTL), and its synthesis through placement with equivalence, early
+# sign-off and floorplan check, on the grade's cores after the grade's chain
+ci-function-resets:
+	signoff run signoff/$(DESIGN)_resets.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function-resets
+
+ci-resets-patch:
+	rm -rf $(CI_DIR)/resets-patch
+	mkdir -p $(CI_DIR)/resets-patch
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(CI_DIR)/resets-patch/
+	for file in $(RESETS_PATCHES); do patch -d $(CI_DIR)/resets-patch -p1 --no-backup-if-mismatch --fuzz=0 < $$file || exit 1; done
+	diff -r $(CI_DIR)/resets-patch/rtl $(RESETS_SRC)/rtl
+	diff -r $(CI_DIR)/resets-patch/tb $(RESETS_SRC)/tb
+
+ci-resets-bench-fails:
+	$(MAKE) --no-print-directory resets-bench-fails RESETS_BENCH_CPUS=12-14
+
+ci-reset-reach:
+	$(MAKE) --no-print-directory reset-reach reset-reach-fails
+
+ci-resets-flow:
+	$(MAKE) --no-print-directory resets-detail_place $(FAST_CI_CPUS)
+
+ci-resets-equivalence:
+	$(MAKE) --no-print-directory equivalence EQ_DESIGN=$(RESETS_DESIGN) EQ_NETLIST=$(RESETS_FLOW)/scan_stitched.v \
+	    EQ_HINTS=$(RESETS_FLOW)/1_synth_stages EQ_FOLDER=equivalence_resets EQ_CPUS=8-11
+
+ci-resets-early:
+	signoff run signoff/$(DESIGN)_resets.toml --early $(RESETS_FLOW)/5_detail_place.def --out $(CI_DIR)/signoff-early-resets
+
+ci-resets-floorplan:
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_DEF=$(RESETS_FLOW)/5_detail_place.def \
+	    FLOORPLAN_CHECK_CHAINS=$(RESETS_FLOW)/scan_chains.txt FLOORPLAN_CHECK_OUTLINE=tests/cases/floorplan_outline_frozen.def
