@@ -432,3 +432,58 @@ record).
      - The plan gives 4 after ``presetn``, and after ``core_rst_n`` alone the value held in the
        image, which is sent again.
      - testbench runs of that sequence with ``core_rst_n`` alone and with ``presetn`` alone
+
+Release 1.5 reset repairs
+-------------------------
+
+Three faults were found in release 1.4 after its release, where its resets meet the APB port
+and the settings crossing. Release 1.5 repairs them, and each has a test or a run that fails on
+release 1.4 and passes on release 1.5 (reset repair closure record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A write of 9 to ``STEP`` (holding 14) is in its access cycle, with a bus master that
+       is not reset with ``presetn``, when ``presetn`` falls 3 ns after the setup edge.
+       ``pready`` and ``pslverr`` come from flops that the reset clears only at the next
+       ``pclk`` edge, so the master sees ``pready`` 1 there and takes the write as done, and
+       ``STEP`` reads 14 after the reset.
+     - high
+     - ``pready`` and ``pslverr`` are ANDed with the inverse of the register file's reset,
+       which rises at once. The access waits and completes once the register file is out of
+       reset, and the write takes effect.
+     - testbench run ``apb_reset_access`` (``make resets-bench``, and ``make
+       resets-bench-fails`` on release 1.4's RTL)
+   * - R2
+     - ``core_rst_n`` alone falls inside the setup window of the ``pclk`` edge that closes a
+       write of 9 to ``STEP`` over 14. The register file's write decision takes the pclk-side
+       core reset synchronizer's output, which falls at once, so each image flop decides on its
+       own and ``STEP`` can end as 8, 15 or another mix, which is then sent to the core. The
+       same holds on the core side for ``presetn`` alone and the settings registers, which only
+       the core reset clears.
+     - high
+     - Each side takes the other domain's reset from a flop that registers its synchronizer's
+       output, wherever the reset meets a register that it does not clear. The interface
+       specification gives the new edges.
+     - testbench runs ``core_reset_write_edge`` and ``apb_reset_transfer_edge`` at the edges
+       that the copies set, and ``make reset-reach`` with its bad input on release 1.4's RTL
+       (``make reset-reach-fails``), since a zero-delay simulation cannot show the race
+   * - R3
+     - The last settings transfer carried ``SOLVE``, and ``presetn`` falls. The pclk side
+       clears its request at its next edge. If ``presetn`` reaches the core-side synchronizer
+       more than about one ``core_clk`` period later, the core side sees the request fall with
+       its acknowledge at 1, takes the old word again and starts a fill that nobody asked for.
+       The constraints bounded ``presetn`` by 10 ns to both synchronizers.
+     - medium
+     - Release 1.5's functional constraints bound ``presetn`` by one core period towards
+       ``core_clk`` and by 10 ns towards ``pclk``, written against the clocks so that the
+       block's timing model carries the bound to the top level.
+     - the whole sign-off run of ``apolda_sic_resets`` (slack and constrained checks), and the
+       port slacks of its Liberty models (``make resets-views``)

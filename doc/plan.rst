@@ -1048,3 +1048,87 @@ Every target of the grade holds as in release 1.3:
 Every target holds, with the figures of release 1.3 to 0.1 ps. The measured figures, with the
 runs that made them, are in the closure record of the metal-only change
 (``runs/metal_closure.rst``).
+
+Reset repairs (release 1.5)
+---------------------------
+
+Release 1.5 repairs three faults of release 1.4 where its resets meet the APB port and the
+settings crossing. It is signed off as ``apolda_sic_resets`` (``signoff/apolda_sic_resets.toml``)
+with the grade's modes, clocks and limits, builds in ``build/resets`` and takes release 1.4's
+slot in the top level: the frozen table keeps release 1.4's ports, pins, pin order, outline and
+M9 straps, and the LEF must equal release 1.4's byte for byte. Releases 1.0 to 1.4 stay
+buildable and unchanged, faults included.
+
+Faults
+~~~~~~
+
+Every reset enters through a two-stage synchronizer, whose output falls as soon as the reset
+input falls, at any point of the clock period. The logic takes that output as a synchronous
+reset. A register that the same reset clears is safe whatever edge the fall lands near, since
+it is cleared at the next edge. Release 1.4 also used two synchronizer outputs in load enables:
+
+- The register file refused writes to core registers with the pclk-side copy of the core reset,
+  straight from its synchronizer. A fall of ``core_rst_n`` just before the edge that closes a
+  write's setup cycle let each image flop and the ``pslverr`` flop decide on their own, so
+  ``STEP`` could end as a mix of the old and the written value, which the register file then
+  sends to the core after the reset.
+- The core side took settings transfers with the core-side copy of ``presetn`` in the enable of
+  the settings registers, which only the core reset clears, with the same race at the core edge
+  of the transfer.
+
+``pready`` and ``pslverr`` came from flops that the register file's reset clears at the first
+``pclk`` edge in reset. A master that is not reset with ``presetn`` and is in the access cycle
+when it falls therefore saw ``pready`` 1 at that edge and took a write as done, which the reset
+then undid. Finally the constraints bounded ``presetn`` by 10 ns to both synchronizers, where the
+core-side one must follow the pclk-side one within about one ``core_clk`` period (Constraints
+below).
+
+Fix
+~~~
+
+The RTL change is a patch in ``eco/resets/``, which ``make resets-source`` applies to a copy of
+release 1.4's patched sources:
+
+- ``pready`` and ``pslverr`` are the response flops ANDed with the inverse of the register
+  file's reset, so they drop to 0 the moment ``presetn`` falls. An access in flight waits and
+  completes once the register file is out of reset.
+- The pclk side decides from ``core_in_reset_q``, a flop that registers the pclk-side core reset
+  synchronizer's output. Writes are refused from the second ``pclk`` edge after ``core_rst_n``
+  falls, and up to the third edge after it rises.
+- The core side takes the settings and the ``SOLVE`` command with ``apb_reset_core_q``, a flop
+  that registers the core-side ``presetn`` synchronizer's output. A transfer taken at the first
+  ``core_clk`` edge after ``presetn`` falls still takes effect, and none is taken from the
+  second edge on. The handshake flops keep the synchronizer's output itself, since ``presetn``
+  clears them.
+
+Each copy samples a signal that can change anywhere in the period, and so acts as one more
+synchronizer stage. It has a whole period to settle before any register uses it, 10 ns at
+``pclk`` and 833 ps at ``core_clk``. The new edges are given in the interface specification,
+section Resets.
+
+The change adds two flops and two gates, and it could have been made in metal with spares of both
+clocks near the crossing. The limits of this release keep the ports, pins, outline and M9 but not
+the base layers, so it is laid out again from its own synthesis by the grade's stages, with the
+grade's trunk plan and spare clusters, which keeps all 928 spares free for the next metal-only
+fix.
+
+Constraints
+~~~~~~~~~~~
+
+When ``presetn`` falls, the pclk side clears the settings request at its next edge. The core side
+sees that request fall two ``core_clk`` edges later, and if it is still out of reset with the
+acknowledge at 1, it takes the last word again, with a ``SOLVE`` in it. Its synchronizer must
+therefore assert within about one ``core_clk`` period of the pclk-side one. Release 1.5's
+functional constraints (``constraints/apolda_sic_resets.func.sdc``) bound ``presetn`` by 10 ns
+towards ``pclk`` and by one core period towards ``core_clk``, written against the clocks so that
+the bound also reaches the constraints of the block's timing model for the top level.
+
+Checks
+~~~~~~
+
+``make reset-reach`` finds, for each reset synchronizer, every register bit whose D input its
+output reaches through logic alone, and fails any whose D is not a constant while that reset is
+asserted. It passes on release 1.5 and fails on release 1.4, naming the ``STEP`` image and the
+core's ``cfg_step`` among 85 faulty bits (``make reset-reach-fails``). The testbench patch in
+``eco/resets/`` adds runs for each fault, and ``make resets-bench-fails`` shows them failing on
+release 1.4's RTL.
