@@ -25,7 +25,8 @@ signoff-side-checks:
 # The views come first, since the command compares the committed LEF and Liberty with them.
 # Release 1.4's reference netlist (metal-synth) is the equivalence check's files.synth, which
 # its layout does not build.
-# The six sign-off runs go one after the other.
+# The six sign-off runs go one after the other. The newest release's run is its release run,
+# with the release bars.
 signoff: final views eco-views fast-final spares-final metal-final metal-synth resets-final
 	status=0; \
 	mkdir -p build/signoff-side; \
@@ -44,7 +45,7 @@ signoff: final views eco-views fast-final spares-final metal-final metal-synth r
 	signoff run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory -k resets-views || status=1; \
-	signoff run signoff/$(DESIGN)_resets.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN)_resets.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory resets-checks || status=1; \
 	if wait $$side; then echo "checks of released RTL and benches: PASS (build/signoff-side/checks.log)"; \
 	else status=1; tail -n 25 build/signoff-side/checks.log; echo "checks of released RTL and benches: FAIL (build/signoff-side/checks.log)"; fi; \
