@@ -71,6 +71,24 @@ apolda_sic_metal,solve_cycles_at_16_taps,38533.1
 apolda_sic_metal,synth_cells,52302
 apolda_sic_metal,timed_endpoints,34780
 apolda_sic_metal,wire_length_um,316642
+apolda_sic_resets,bench_cycles_per_sample,4
+apolda_sic_resets,bench_latency_cycles,6
+apolda_sic_resets,bench_solve_cycles,60208
+apolda_sic_resets,bench_taps,20
+apolda_sic_resets,cell_area_um2,8906.62
+apolda_sic_resets,core_area_um2,36741.6
+apolda_sic_resets,die_area_um2,37625.7
+apolda_sic_resets,excepted_endpoints,210
+apolda_sic_resets,exceptions,20
+apolda_sic_resets,hold_slack_ns,0.012109
+apolda_sic_resets,max_delays_ns,10.833
+apolda_sic_resets,period_ns,0.833
+apolda_sic_resets,power_mw,76.3011
+apolda_sic_resets,setup_slack_ns,0.034212
+apolda_sic_resets,solve_cycles_at_16_taps,38533.1
+apolda_sic_resets,synth_cells,52509
+apolda_sic_resets,timed_endpoints,34788
+apolda_sic_resets,wire_length_um,318032
 apolda_sic_spares,bench_cycles_per_sample,4
 apolda_sic_spares,bench_latency_cycles,6
 apolda_sic_spares,bench_solve_cycles,60208
