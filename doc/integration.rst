@@ -1089,6 +1089,58 @@ Cluster ``c00_r01`` has 13 free cells: three AOI22x1, one OAI22x1, one XOR2x1, t
 one NOR2x1, one BUFx2, its two flops and the two tie cells. Every other cluster keeps all 16.
 The two ``pclk`` spare flops remain, in the clusters by the register file.
 
+Release 1.5 reset repairs
+-------------------------
+
+Release 1.5 (``apolda_sic_resets``) is release 1.4's RTL with the reset repairs of the design
+review's rows R1 to R3, synthesized and laid out again. It takes release 1.4's slot with the same
+ports, pins, pin order, outline and M9 straps, and its LEF equals release 1.4's byte for byte
+(``make resets-lef-compare``). ``make resets-views`` writes its views into
+``build/resets/views/``, and the LEF and Liberty are committed under ``views/resets/``. The cells
+are placed and routed afresh, so the Liberty's arcs and the mean clock arrivals differ from
+release 1.4's by a few picoseconds:
+
+.. list-table:: Mean clock arrival at the registers, record run of release 1.5
+   :header-rows: 1
+
+   * - clock
+     - release 1.5, SS
+     - release 1.5, FF
+   * - ``core_clk``
+     - 295.7 ps
+     - 174.6 ps
+   * - ``pclk``
+     - 287.4 ps
+     - 173.0 ps
+   * - ``scan_clk`` (shift)
+     - 300.6 ps
+     - 177.7 ps
+
+Constraints
+~~~~~~~~~~~
+
+The functional constraints bound ``presetn`` by one core period (833 ps) towards ``core_clk``
+and by 10 ns towards ``pclk``, so that its core-side synchronizer asserts within one core
+period of the pclk-side one (interface specification, section Resets). The bound is written
+against the clocks, and the constraints of the Liberty models carry it unchanged::
+
+   set_max_delay -ignore_clock_latency -from [get_ports {presetn}] -to [get_clocks {core_clk}] 833.0000
+   set_max_delay -ignore_clock_latency -from [get_ports {presetn}] -to [get_clocks {pclk}] 10000.0000
+
+The top level must route ``presetn`` to every instance within these bounds, as it routes
+``core_rst_n``. Releases 1.0 to 1.4 carry only the 10 ns bound.
+
+Software and scan
+~~~~~~~~~~~~~~~~~
+
+The registers are those of release 1.4. Software sees three changes at the resets, all in the
+interface specification, section Resets: an access in flight when ``presetn`` falls waits for
+the end of the reset, the first write after ``core_rst_n`` falls still completes, and writes to
+core registers are refused up to the third ``pclk`` edge after ``core_rst_n`` rises, one edge
+later than before. The two registered copies of the resets are scan flops, so the core chains
+hold 1198 and 1197 flops and the ``pclk`` chain 150, and the 20 synchronizer flops stay out of
+the chains. All 928 spares are free, in the clusters and places of release 1.3.
+
 What the figures rest on
 ------------------------
 

@@ -542,3 +542,25 @@ slower one caught. So no survivor is new, and each is answered as in the table o
 proofs named there, and 22, 102, 108 and 19 left open for the reasons given. In seed 23 the
 scan capture bench caught mutant 13 again. The proofs and enable checks were not run again on
 the grade, whose RTL is release 1.1's.
+
+Release 1.5 draw
+----------------
+
+Release 1.5 changes the register file and the settings crossing, so the default draw of its
+configuration takes some mutants from the new code. It ran in the record run with ``--only
+function`` (``signoff run signoff/apolda_sic_resets.toml --record --only function -j 12``):
+28 of 30 and 19 of 20 caught, 93.3% and 95.0% by the testbench alone. Mutants 20 and 103 are the
+grade's and are answered as in the table of release 1.1's draws above. Mutant 7 is new::
+
+   survivor 7 (all): config_sync.sv:124: '!core_reset_n || !apb_reset_core_q || !apb_up_seen'
+   stuck at 0, in the logic of u_config_sync.core_take_rst
+
+The mutation leaves ``core_take_rst`` as ``!core_up_seen``. The raw link reset clears
+``core_up_seen`` at the first ``core_clk`` edge in either reset, the same edge at which the
+registered copy would assert, and it keeps the handshake flops cleared until both sides are up,
+so no transfer can be taken in the gap that the mutation opens after ``presetn``. A ``SOLVE``
+that it lets through at the first edge of a core reset meets a sequencer that the core reset
+clears at that edge. We found no sequence at the ports that tells it apart, and no test was
+added. The reasoning was not proved, because the miter of ``checks/mutant_proofs`` compares one
+clock domain and this mutation needs both, so mutant 7 stays open. The seeds 11, 23 and 37 were
+not drawn on release 1.5.
