@@ -1,20 +1,21 @@
 Apolda-SIC release history
 ==========================
 
-Apolda-SIC has five releases, all in the same L-shaped footprint. Release 1.0 is
+Apolda-SIC has six releases, all in the same L-shaped footprint. Release 1.0 is
 the block at 1.0625 GHz (941 ps). Release 1.1 adds a programmable hangover of the clip flag as
 a functional ECO on the routed layout of release 1.0. Release 1.2 is the RTL of release 1.1
 synthesized and laid out again for 1.2 GHz (833 ps), as a speed grade that takes the same slot
 in the top level. Release 1.3 is that speed grade laid out again with spare cells, so that the
 next fix can be made in metal only, and release 1.4 is the first such fix, a change of the
-``GUARD`` register in metal only on release 1.3's routed database. Every release still
-rebuilds from the newest checkout.
+``GUARD`` register in metal only on release 1.3's routed database. Release 1.5 repairs three
+faults of release 1.4 at its resets and is laid out again in release 1.4's slot. Every release
+still rebuilds from the newest checkout.
 
 In the tables, a clean build is ``make signoff`` in a fresh clone of the named commit with an
 empty build folder. It runs the whole sign-off run ``signoff run signoff/NAME.toml`` of each
 design and then the project's own checks of that layout (``make checks floorplan-check
-lef-check``, ``make eco-checks``, ``make fast-checks``, ``make spares-checks`` or ``make
-metal-checks``). The project clock check is the
+lef-check``, ``make eco-checks``, ``make fast-checks``, ``make spares-checks``, ``make
+metal-checks`` or ``make resets-checks``). The project clock check is the
 ``make clock-targets`` part of those checks. A release run is ``signoff run signoff/NAME.toml
 --release`` on a clean build. The runs are listed in the `run table <../runs/README.rst>`__ with
 their records.
@@ -22,6 +23,140 @@ their records.
 An open item is listed once, at the release that first had it. Items that concern the kit, the
 sign-off command or the RTL that the releases have in common stand for the later releases as
 well.
+
+Release 1.5, reset repairs
+--------------------------
+
+Release 1.5 is design ``apolda_sic_resets`` with the configuration
+``signoff/apolda_sic_resets.toml``, whose locked limits are the grade's with a frozen table that
+keeps release 1.4's ports, pins, pin order, outline and M9. It has no release commit yet,
+because its clean build has not been run (Open below).
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.4 had three faults where its resets meet the APB port and the settings crossing
+(design review, R1 to R3). ``pready`` was 1 at the first ``pclk`` edge after ``presetn`` fell in
+an access cycle, so a master that is not reset with ``presetn`` took a lost write as done. The
+register file's write decision and the core's settings enable took the other domain's reset
+straight from its synchronizer, whose output falls at once, so a reset landing in a flop's setup
+window could leave a register that it does not clear with a mix of old and new bits. And
+``presetn`` was bounded by 10 ns at the core-side synchronizer as well, where the crossing needs
+one core period. Release 1.5 holds ``pready`` and ``pslverr`` at 0 with the register file's reset
+itself, takes the other domain's reset from a registered copy in each place, and bounds
+``presetn`` by one core period towards ``core_clk``. The interface specification, section Resets,
+gives the edges that move by one clock edge. The RTL and testbench change is a patch in
+``eco/resets/`` on release 1.4's patched copy, and the constraints are
+``constraints/apolda_sic_resets.func.sdc``. The block is synthesized and laid out again by the
+grade's stages with its trunk plan and spare clusters, in release 1.4's slot. The plan is in the
+design plan (Reset repairs), the runs in the `reset repair closure record
+<../runs/resets_closure.rst>`__.
+
+Releases 1.0 to 1.4 are released and locked, and keep these faults. Their constraints bound
+``presetn`` by 10 ns at both synchronizers, which their routed layouts meet with nearly equal
+delays on the two paths, but nothing holds that in a new layout of them.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make resets-source`` writes the patched copy under ``build/resets/src``, ``make resets-final``
+synthesizes and lays it out in ``build/resets/flow``, ``make resets-views`` writes the hand-off
+views, ``make resets-checks`` runs the project checks (the checks of release 1.3 on this layout,
+the floorplan against release 1.4's outline, the spare check, the LEF against release 1.4's and
+the reset reach check with its bad input), and ``make resets-signoff`` runs its sign-off. ``make
+resets-bench`` and ``make resets-bench-fails`` run the bench on release 1.5's and release 1.4's
+RTL. ``make signoff`` builds it after release 1.4.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets against measured figures, release 1.5
+   :header-rows: 1
+   :widths: 26 22 32 20
+
+   * - target
+     - specification or target
+     - measured
+     - run
+   * - clock period at SS, setup
+     - 833 ps
+     - +34.2 ps slack, routed, extracted, worst of modes and corners
+     - record run
+   * - hold at FF
+     - 0 ps
+     - +12.1 ps
+     - record run
+   * - testbench, all runs
+     - every run passes
+     - 17 of 17 items, with the three new runs
+     - record run
+   * - output beats, latency, solve at 16 taps
+     - 4 cycles a beat, exactly 6 cycles, 45,000 cycles
+     - 4.000, 6, 38,533 as the locked goal scales it
+     - record run
+   * - footprint
+     - release 1.4's ports, pins, pin order, outline and M9
+     - kept (frozen check 5 of 5), LEF equal to release 1.4's
+     - record run, ``make resets-lef-compare``
+   * - presetn at the core-side synchronizer
+     - one core period
+     - met (slack and constrained checks); model and flat block within 0.1 ps
+     - record run, ``make resets-views``
+   * - registers reached by a reset that does not clear them
+     - none
+     - none of 2,449 reached bits (85 faults in release 1.4)
+     - ``make reset-reach``
+   * - cells
+     - about 50,000
+     - 52,509 synthesized, 60,437 placed and routed
+     - record run
+   * - SLVT share
+     - 25% at most
+     - 7.6% of the routed cells
+     - project check of the layout
+   * - insertion delay pin to every ``core_clk`` sink
+     - 350 ps at most
+     - 263.4 to 305.6 ps at SS, 157.4 to 181.0 ps at FF
+     - project clock check of the layout
+   * - skew across ``core_clk``
+     - 80 ps at most
+     - 42.2 ps at SS, 23.6 ps at FF
+     - project clock check of the layout
+   * - gate latency against the trunk plan
+     - within 25 ps
+     - -10.7 to +10.5 ps at SS
+     - project clock check of the layout
+   * - gate enables
+     - setup at SS and hold at FF against the gate's arrival
+     - +201.2 ps and +98.8 ps at the worst gates
+     - project clock check of the layout
+   * - ``core_clk`` port registers from the mean arrival
+     - 41.6 ps at most
+     - 8.7 ps at SS
+     - record run
+   * - static IR drop per rail, power
+     - 2%, none stated
+     - 0.95%, 76.3 mW
+     - record run
+   * - coverage, mutants
+     - 90%, the locked bars
+     - lines 100%, branches 99.0% (404 of 408); 28 of 30 and 19 of 20
+     - record run
+   * - DRC
+     - no judged marker
+     - 0 judged markers; 79 of 392 windows in the default draw
+     - record run
+
+Open
+~~~~
+
+- The clean build of all six designs and the release run of this release (Build and sign-off).
+- Mutant 7 of the default draw, in the core-side take reset, is left open: no port sequence
+  tells it apart, and the reasoning is not proved (mutant record).
+- No run tests the ``SOLVE`` of a write whose setup cycle ends at the first ``pclk`` edge after
+  ``core_rst_n`` falls, which the specification gives as lost while the write lands.
+- The reset reach check reads the RTL, not the netlist, and judges no output port.
+- DRC has judged only the windows of the default draw.
 
 Release 1.4, GUARD changed in metal only
 ----------------------------------------

@@ -430,3 +430,33 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (default draw)
      - 8,899 um2, 60,470 cells
      - `clean builds <signoff_clean.rst>`_
+   * - release 1.5, first patch, layout and views (``make resets-final resets-views``)
+     - ``205a3d1`` (working tree)
+     - GDS; flow ECO stage met; port comparison FAIL on ``presetn`` (bound on the synchronizer's pins)
+     - +22.1 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - not run
+     - not measured
+     - `reset repair closure <resets_closure.rst>`_
+   * - release 1.5, copy from the synchronizer's first stage (trial), ``--only logic,timing``
+     - working tree, not committed
+     - GDS; crossings FAIL (first stage feeds two flops)
+     - +19.4 (flow)
+     - 0
+     - +11.1 (flow)
+     - 0
+     - not run
+     - not measured
+     - `reset repair closure <resets_closure.rst>`_
+   * - release 1.5 record runs (three ``--record --only`` runs, ``-j 12``)
+     - layout of ``205a3d1``, bench of ``5a05999``
+     - GDS; every check PASS across the three runs (goals needed the bench's figures in the same run); 18 figures recorded
+     - +34.2
+     - 0
+     - +12.1
+     - 0
+     - 0 (79 of 392 windows)
+     - 8,907 um2, 60,437 cells
+     - `reset repair closure <resets_closure.rst>`_
