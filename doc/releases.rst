@@ -27,10 +27,9 @@ well.
 Release 1.5, reset repairs
 --------------------------
 
-Release 1.5 is design ``apolda_sic_resets`` with the configuration
+Release 1.5 is commit ``74c7d0e``, design ``apolda_sic_resets`` with the configuration
 ``signoff/apolda_sic_resets.toml``, whose locked limits are the grade's with a frozen table that
-keeps release 1.4's ports, pins, pin order, outline and M9. It has no release commit yet,
-because its clean build has not been run (Open below).
+keeps release 1.4's ports, pins, pin order, outline and M9.
 
 What changed
 ~~~~~~~~~~~~
@@ -67,6 +66,23 @@ the reset reach check with its bad input), and ``make resets-signoff`` runs its 
 resets-bench`` and ``make resets-bench-fails`` run the bench on release 1.5's and release 1.4's
 RTL. ``make signoff`` builds it after release 1.4.
 
+The layout was signed off first in three record runs with ``--only`` (reset repair closure
+record). ``make signoff`` in a fresh clone of ``74c7d0e`` then ran without a break in 2 h 33 min
+4 s (05:38 to 08:11 UTC): it rebuilt the five earlier layouts with their final DEFs, built
+release 1.5's with the final DEF ``62817c81`` of the working build, and gave SIGNOFF PASS for
+all six designs (29, 30, 30, 30, 30 and 30 passed, record 20 of 20 each), with every project
+check passing and the committed views unchanged. Its run of release 1.5 is the release run
+``signoff run signoff/apolda_sic_resets.toml --release -j 12``, since ``make signoff`` gives the
+newest release the release bars. The lock check was not applicable in the clone, and ``signoff
+lock`` in the working checkout gives LOCK PASS.
+
+CI runs release 1.5's function checks, applies its patches to a scratch copy, runs its bench's
+bad input and the reset reach check with its bad input, and takes it through placement with
+equivalence, an early run and the floorplan check. Release 1.4's function checks and bench bad
+input moved to the checks beside the first sign-off run of ``make signoff``. ``.ci/run`` on a
+clean clone of ``74c7d0e`` passed 26 of 26 steps in 12 min 21 s, run with a lower priority beside
+the layouts of the clean build, so the time is not one of CI alone.
+
 Targets
 ~~~~~~~
 
@@ -81,27 +97,27 @@ Targets
    * - clock period at SS, setup
      - 833 ps
      - +34.2 ps slack, routed, extracted, worst of modes and corners
-     - record run
+     - release run
    * - hold at FF
      - 0 ps
      - +12.1 ps
-     - record run
+     - release run
    * - testbench, all runs
      - every run passes
      - 17 of 17 items, with the three new runs
-     - record run
+     - release run
    * - output beats, latency, solve at 16 taps
      - 4 cycles a beat, exactly 6 cycles, 45,000 cycles
      - 4.000, 6, 38,533 as the locked goal scales it
-     - record run
+     - release run
    * - footprint
      - release 1.4's ports, pins, pin order, outline and M9
      - kept (frozen check 5 of 5), LEF equal to release 1.4's
-     - record run, ``make resets-lef-compare``
+     - release run, ``make resets-lef-compare``
    * - presetn at the core-side synchronizer
      - one core period
      - met (slack and constrained checks); model and flat block within 0.1 ps
-     - record run, ``make resets-views``
+     - release run, ``make resets-views``
    * - registers reached by a reset that does not clear them
      - none
      - none of 2,449 reached bits (85 faults in release 1.4)
@@ -109,7 +125,7 @@ Targets
    * - cells
      - about 50,000
      - 52,509 synthesized, 60,437 placed and routed
-     - record run
+     - release run
    * - SLVT share
      - 25% at most
      - 7.6% of the routed cells
@@ -133,30 +149,30 @@ Targets
    * - ``core_clk`` port registers from the mean arrival
      - 41.6 ps at most
      - 8.7 ps at SS
-     - record run
+     - release run
    * - static IR drop per rail, power
      - 2%, none stated
      - 0.95%, 76.3 mW
-     - record run
+     - release run
    * - coverage, mutants
      - 90%, the locked bars
      - lines 100%, branches 99.0% (404 of 408); 28 of 30 and 19 of 20
-     - record run
+     - release run
    * - DRC
      - no judged marker
-     - 0 judged markers; 79 of 392 windows in the default draw
-     - record run
+     - 0 judged markers in 4 draws; 151 of 392 windows judged
+     - release run and ``--only drc --seed`` 2 to 4
 
 Open
 ~~~~
 
-- The clean build of all six designs and the release run of this release (Build and sign-off).
 - Mutant 7 of the default draw, in the core-side take reset, is left open: no port sequence
   tells it apart, and the reasoning is not proved (mutant record).
 - No run tests the ``SOLVE`` of a write whose setup cycle ends at the first ``pclk`` edge after
   ``core_rst_n`` falls, which the specification gives as lost while the write lands.
 - The reset reach check reads the RTL, not the netlist, and judges no output port.
-- DRC has judged only the windows of the default draw.
+- DRC has judged 151 of 392 windows in four draws, short of about 90%.
+- CI was timed only beside the clean build's layouts, not alone.
 
 Release 1.4, GUARD changed in metal only
 ----------------------------------------

@@ -460,3 +460,13 @@ wires, worst over the modes and corners; DRC is the deck's judged markers.
      - 0 (79 of 392 windows)
      - 8,907 um2, 60,437 cells
      - `reset repair closure <resets_closure.rst>`_
+   * - all six releases from a clean checkout (``make signoff``, 2 h 33 min), release 1.5 as its release run
+     - ``74c7d0e``
+     - GDS; SIGNOFF PASS for releases 1.0 to 1.5 (29, 30, 30, 30, 30, 30 passed), record 20 of 20 each; project checks PASS
+     - +34.2
+     - 0
+     - +12.1
+     - 0
+     - 0 (default draw; 151 of 392 windows with seeds 2 to 4)
+     - 8,907 um2, 60,437 cells
+     - `clean builds <signoff_clean.rst>`_

@@ -52,6 +52,18 @@ Runs
    of 17, coverage (lines 100%, branches 98.8% by the bench alone), mutants 28 of 30 and 19 of
    20, and the bench's figures written to ``runs/signoff.csv``.
 6. ``make resets-checks``: every project check passed (below).
+7. DRC draws with seeds 2, 3 and 4 (``signoff run ... --only drc --seed N -j 3``, each in its own
+   ``--out``, on cores 12 to 14 beside the clean build): PASS each, 0 judged markers. With the
+   default draw of run 4 they judged 151 of the 392 windows (``checks/drc_windows.py``)::
+
+      cells   228 windows,  151 judged,   77 not judged
+      wiring   52 windows,    0 judged,   52 not judged
+      empty   112 windows,    0 judged,  112 not judged
+
+8. ``make signoff`` in a fresh clone of ``74c7d0e`` (2 h 33 min 4 s): SIGNOFF PASS for all six
+   designs, release 1.5's as its release run (30 passed, record 20 of 20), every project check
+   passing, and release 1.5's final DEF ``62817c81`` equal to the working build's (clean builds
+   record).
 
 Project checks
 --------------
@@ -132,8 +144,6 @@ domain, and this mutant needs both. It stays open.
 Not run
 -------
 
-- ``make signoff`` of all six designs from a clean checkout, and the release run (see the
-  release history).
 - A test of the ``SOLVE`` in a write whose setup cycle ends at the first ``pclk`` edge after
   ``core_rst_n`` falls, which the specification gives as lost while the rest of the write lands.
-- DRC beyond the default draw (79 of 392 windows in run 4).
+- DRC of the 241 windows that none of the four draws picked, the 52 over the SRAMs among them.

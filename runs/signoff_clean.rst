@@ -511,7 +511,7 @@ sign-off runs of releases 1.0 to 1.3 above ran on the inputs that ``982ed97`` le
 unchanged; only release 1.4's run was repeated after the fix.
 
 ``.ci/run`` on a clean clone of ``a13ddc2``, alone on the machine after these runs, passed 20 of
-20 steps in 10 min 14 s (16 min 3 s on ``09b19c5`` in the session before).
+20 steps in 10 min 14 s (16 min 3 s on ``09b19c5`` earlier).
 
 All five releases from a clean checkout without a break: ``d2e5e9e``
 --------------------------------------------------------------------
@@ -595,3 +595,76 @@ The lock check was not applicable there, since the clone has no locked copy besi
 release run on the build of ``6d89e49`` in the working checkout had passed it (31 passed), and
 ``signoff lock`` in the working checkout at ``4e0d852`` gave LOCK PASS (0 of 63 locked files
 missing or changed, 0 pending rows).
+
+All six releases from a clean checkout: ``74c7d0e``
+----------------------------------------------------
+
+``make signoff`` ran in a fresh clone of ``74c7d0e`` with an empty build folder, from 05:38 to
+08:11 UTC on 2026-12-25: 2 h 33 min 4 s, and make ended without an error. A CI run on another
+clean clone of the same commit ran beside it at a lower priority for its first 12 minutes, and
+DRC draws of release 1.5 with seeds 2 to 4 ran on cores 12 to 14 after the checks beside the first
+run had ended. The six layouts were built first, by about 05:58: ``f0f5c3d2`` (1.0),
+``624420b2`` (1.1), ``cad68ea8`` (1.2), ``0e1c05be`` (1.3) and ``95c57f9c`` (1.4), each byte for
+byte the earlier one, and ``62817c81`` (1.5), byte for byte the layout of the working build that
+the record runs judged. Each whole sign-off run ran at ``-j 12``, one after the other, each
+followed by its project checks; release 1.5's is its release run (``--release``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup / hold (ps)
+     - report written (UTC)
+     - project checks
+   * - ``signoff/apolda_sic.toml`` (release 1.0)
+     - SIGNOFF PASS, 29 passed
+     - +33.6 / +5.8
+     - 06:12
+     - all PASS
+   * - ``signoff/apolda_sic_hangover.toml`` (release 1.1)
+     - SIGNOFF PASS, 30 passed
+     - +33.6 / +5.9
+     - 06:34
+     - all PASS
+   * - ``signoff/apolda_sic_fast.toml`` (release 1.2)
+     - SIGNOFF PASS, 30 passed
+     - +25.7 / +9.5
+     - 06:53
+     - all PASS
+   * - ``signoff/apolda_sic_spares.toml`` (release 1.3)
+     - SIGNOFF PASS, 30 passed
+     - +25.6 / +10.3
+     - 07:16
+     - all PASS
+   * - ``signoff/apolda_sic_metal.toml`` (release 1.4)
+     - SIGNOFF PASS, 30 passed
+     - +25.6 / +10.3
+     - 07:38
+     - all PASS
+   * - ``signoff/apolda_sic_resets.toml --release`` (release 1.5)
+     - SIGNOFF PASS, 30 passed
+     - +34.2 / +12.1
+     - 08:08
+     - all PASS
+
+Lines of release 1.5's release run::
+
+    PASS  frozen       5 of 5 items passed, 141 s
+    PASS  crossings    8 of 8 items passed, 182 s
+    PASS  constrained  19 of 19 items passed, 514 s
+    PASS  mutants      2 of 2 items passed, 1003 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS apolda_sic_resets: 30 passed; not applicable: lock, antenna, levels, faults
+
+Each run's record check matched 20 of 20 figures and each rebuilt check 5 of 5 views. ``cmp``
+of every committed LEF and Liberty view under ``views/`` against the built ones found no
+difference, and the clone had no change in ``git status`` afterwards. The checks of released
+RTL and benches beside the first run passed, release 1.4's function checks and bench bad input
+among them. The lock check was not applicable in the clone, which has no locked copy beside
+it; ``signoff lock`` in the working checkout gives LOCK PASS (0 of 64 locked files changed).
+The whole build took 2 h 33 min here against 4 h 4 min for five designs at ``d2e5e9e``, on a
+replaced machine; the cause of the difference was not measured.
+
+``.ci/run`` on a clean clone of ``74c7d0e``, started at 05:38 beside the clean build with a lower
+priority, passed 26 of 26 steps in 12 min 21 s.
