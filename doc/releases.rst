@@ -81,7 +81,8 @@ bad input and the reset reach check with its bad input, and takes it through pla
 equivalence, an early run and the floorplan check. Release 1.4's function checks and bench bad
 input moved to the checks beside the first sign-off run of ``make signoff``. ``.ci/run`` on a
 clean clone of ``74c7d0e`` passed 26 of 26 steps in 12 min 21 s, run with a lower priority beside
-the layouts of the clean build, so the time is not one of CI alone.
+the layouts of the clean build, so the time is not one of CI alone. Alone on a clean clone of ``20132be``,
+which adds only records, it passed 26 of 26 steps in 7 min 51 s.
 
 Targets
 ~~~~~~~
@@ -172,7 +173,6 @@ Open
   ``core_rst_n`` falls, which the specification gives as lost while the write lands.
 - The reset reach check reads the RTL, not the netlist, and judges no output port.
 - DRC has judged 151 of 392 windows in four draws, short of about 90%.
-- CI was timed only beside the clean build's layouts, not alone.
 
 Release 1.4, GUARD changed in metal only
 ----------------------------------------

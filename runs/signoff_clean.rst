@@ -667,4 +667,6 @@ The whole build took 2 h 33 min here against 4 h 4 min for five designs at ``d2e
 replaced machine; the cause of the difference was not measured.
 
 ``.ci/run`` on a clean clone of ``74c7d0e``, started at 05:38 beside the clean build with a lower
-priority, passed 26 of 26 steps in 12 min 21 s.
+priority, passed 26 of 26 steps in 12 min 21 s. Alone on the machine afterwards,
+``.ci/run`` on a clean clone of ``20132be`` (``74c7d0e`` with records only) passed 26 of 26 steps
+in 7 min 51 s.
