@@ -612,8 +612,8 @@ After release, the core takes a beat offered in the cycle after the second ``cor
 following the rise of ``core_rst_n``, and an APB access whose setup cycle follows the second
 ``pclk`` edge after ``presetn`` rises completes normally.
 
-A reset of one domain alone always ends in the same state, whatever writes came before (the
-interface specification, section Resets, gives the full table).
+A reset of one domain alone ends with the core's settings equal to the register file's image,
+whatever writes came before (the interface specification, section Resets, gives the full table).
 
 - ``core_rst_n`` alone returns the taps, history, counters and settings of the core to their
   reset values and abandons any fill or solve. The register file keeps its image and sends it
