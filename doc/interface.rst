@@ -236,7 +236,10 @@ Reacquisition requests
    A burst ends at beat ``n`` when ``f[n-1]`` is 1 and ``f[n]`` is 0. A burst end makes
    a request when ``CTRL.REACQ_EN`` is 1. Writing 1 to ``CTRL.SOLVE`` makes a request
    too. The sequencer is idle, or busy from the start of a fill to the end of its solve.
-   A request while it is busy sets the single pending flag (further requests merge into
+   The sequencer takes each beat three cycles after the cycle in which the beat is
+   accepted, and a solve ends in the cycle in which its last tap is written, so a beat
+   accepted in the two cycles before that cycle finds the sequencer idle. A request
+   while the sequencer is busy sets the single pending flag (further requests merge into
    it).
 
 Fill
@@ -539,7 +542,10 @@ to ``SOLVE_CYCLES``) are copies of the core's. With both clocks at their rated
 frequencies, the core takes the image, and ``CFG_PENDING`` reads 0, within 7 ``pclk``
 cycles of the end of the last write's access cycle or of the rise of a reset input,
 whichever is later. Outside a reset and the 7 ``pclk`` cycles after its end, the status
-fields are at most 6 ``pclk`` cycles behind the core.
+fields are at most 6 ``pclk`` cycles behind the core's own fields. Those change as the
+sequencer takes a beat (section Snapshots), as it takes a ``SOLVE``, one cycle after the
+core takes the transfer that carries it, and as a solve ends or aborts. ``DROPS``
+changes two cycles after the cycle that it counts.
 
 The flag of a beat is judged with the ``GUARD`` and ``HANGOVER`` that the core holds as
 it accepts the beat, and its LMS update with ``LMS_EN`` and ``STEP`` from the same
